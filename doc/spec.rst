@@ -1,0 +1,666 @@
+Seixal-PCC specification
+========================
+
+Seixal-PCC is the paired-carrier canceller of a satellite terminal modem. The
+modem's own carrier and the far station's carrier share one transponder
+channel. For each frame of 2,048 symbols at two samples per symbol (4,096
+samples), the block subtracts a replica of its own returned carrier from the
+composite signal and streams the residual to the LDPC decoder. Each time the
+decoder returns soft far-carrier symbols, the block estimates both carriers'
+channels jointly by least squares and cancels again.
+
+The block is one flat level, ``pcc``, with top module ``pcc_top``, in IHP
+SG13G2 at 100 MHz. It holds fourteen ``RM_IHPSG13_1P_1024x32_c2_bm_bist``
+macros and about 31,000 standard cells. What is seen at its ports and
+registers is given in *Seixal-PCC interface*; this document defines the
+arithmetic, the units and the implementation.
+
+Signal processing
+-----------------
+
+Let r[n] be the composite sample, l[n] the local transmit sample, x[n] the
+local sample after the frequency-offset rotator and s[n] the soft symbols
+interpolated to the sample rate, for n = 0 to 4095. Each carrier has five
+half-symbol taps at lags k = -2 to 2.
+
+::
+
+    y[n] = sum over k of h_x[k] x[n-k]         replica
+    e[n] = r[n] - y[n]                         residual
+    r_ab[d] = sum over n of a[n-d] b*[n]       correlation
+
+Correlations count samples inside the frame only: a[m] and b[m] are taken as 0
+for m outside 0 to 4095. The replica uses the own carrier's true neighbours at
+the frame edges (section *Frame edges*).
+
+Word formats
+~~~~~~~~~~~~
+
+Every quantity is a complex pair of two's complement integers, I and Q.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - bits, I and Q each
+     - note
+   * - r[n] at the port
+     - 16
+     -
+   * - l[n] and soft symbols at the port
+     - 8
+     -
+   * - x[n], s[n]
+     - 12
+     -
+   * - taps h_x, h_s
+     - 16
+     - 10 fractional bits (a tap of 1.0 is 1024)
+   * - lane product
+     - 29
+     -
+   * - accumulator
+     - 41
+     - a full-scale frame sums to 2^39
+   * - e[n] at the port
+     - 12
+     - after a right shift of 0 to 4, rounded and saturated
+
+In the formulas below, ``a >> b`` is an arithmetic shift right (rounding toward
+minus infinity), ``rnd(v, b)`` is ``(v + 2^(b-1)) >> b`` for b > 0 and v for
+b = 0, and ``sat(v, w)`` clamps v to the range of a w-bit signed number.
+Complex operations apply to I and Q separately unless a product is meant.
+
+Rotator
+~~~~~~~
+
+The phase of sample n is ``phase(n) = (n * F) mod 2^24``, where F is the active
+``FREQ`` value taken as unsigned and n runs from -2 to 4097. The table index is
+``p = phase(n) >> 14`` (ten bits) and the table entries are
+
+::
+
+    C(p) = round(2047 * cos(2 * pi * p / 1024))
+    S(p) = round(2047 * sin(2 * pi * p / 1024))
+
+rounded half away from zero. Then
+
+::
+
+    x_I[n] = sat(rnd(l_I * C - l_Q * S, 8), 12)
+    x_Q[n] = sat(rnd(l_I * S + l_Q * C, 8), 12)
+
+The saturation never acts (the largest magnitude is 1,448), but it is part of
+the definition.
+
+Interpolator
+~~~~~~~~~~~~
+
+The soft symbols q[m], m = 0 to 2047, are placed at even samples: u[2m] = q[m],
+u[odd] = 0, and u is 0 outside the frame. A root-raised-cosine filter of
+roll-off 0.25 and 17 taps at two samples per symbol gives
+
+::
+
+    s[n] = sat(rnd(sum for t = -8 to 8 of g[t] * u[n - t], 10), 12)
+
+with the constant coefficients g[t], t = -8 to 8 (g[t] = g[-t]):
+
+.. list-table::
+   :header-rows: 1
+
+   * - t
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+   * - g[t]
+     - 8192
+     - 4768
+     - -493
+     - -1306
+     - 407
+     - 501
+     - -288
+     - -140
+     - 163
+
+They are the root-raised-cosine pulse sampled at half-symbol steps, scaled to
+8192 at its peak and rounded. An even sample uses the nine even taps and an odd
+sample the eight odd taps; the largest output magnitude is 1,679.
+
+Correlations
+~~~~~~~~~~~~
+
+The 29 correlations and their index in the correlation store:
+
+.. list-table::
+   :header-rows: 1
+
+   * - index
+     - quantity
+     - definition
+     - pass
+   * - 0 to 4
+     - p_x[k], k = -2 to 2
+     - sum of r[n] x*[n-k]
+     - 0
+   * - 5 to 9
+     - r_xx[d], d = 0 to 4
+     - sum of x[n-d] x*[n]
+     - 0
+   * - 10 to 14
+     - p_s[k], k = -2 to 2
+     - sum of r[n] s*[n-k]
+     - 1 to 3
+   * - 15 to 19
+     - r_ss[d], d = 0 to 4
+     - sum of s[n-d] s*[n]
+     - 1 to 3
+   * - 20 to 28
+     - r_xs[d], d = -4 to 4
+     - sum of x[n-d] s*[n]
+     - 1 to 3
+
+Each is an exact sum of products a * conj(b) in 41-bit accumulators. Those of
+x and r alone are computed in pass 0 and kept for the frame.
+
+Normal equations
+~~~~~~~~~~~~~~~~
+
+The unknowns are numbered i = 0 to 9: h_x[-2..2], then h_s[-2..2]. Write
+k(i) for the lag of unknown i. The matrix R and the vector p are taken from
+the store; conj negates Q.
+
+.. list-table::
+   :header-rows: 1
+
+   * - block
+     - R[i][j]
+   * - x row, x column
+     - r_xx[k(j) - k(i)], conj where the lag is negative (r_xx[-d] = conj r_xx[d])
+   * - x row, s column
+     - conj r_xs[k(i) - k(j)]
+   * - s row, x column
+     - r_xs[k(j) - k(i)]
+   * - s row, s column
+     - r_ss[k(j) - k(i)], conj where the lag is negative
+
+and p[i] is p_x[k(i)] or p_s[k(i)].
+
+Solver
+~~~~~~
+
+The solver works in block floating point. Every step below is exact integer
+arithmetic, and the reference model repeats it bit for bit.
+
+1. A carrier is active when its diagonal (r_xx[0] or r_ss[0], I part) is at
+   least max(``DIAG_FLOOR``, 1). Pass 0 considers the own carrier only;
+   passes 1 to 3 both. An inactive carrier's taps are 0 for this solve and its
+   rows are skipped. With no carrier active the solve ends with all taps 0.
+2. D is the largest active diagonal and L its bit length. The shift is
+   S = max(0, L - 21).
+3. Every stored correlation that the solve uses becomes
+   ``c~ = sat(c >> S, 22)`` with the symmetric range -(2^21 - 1) to 2^21 - 1,
+   I and Q separately; conj is then applied by negating Q of c~. p becomes
+   ``p~ = sat(p >> S, 26)``, clamped likewise to -(2^25 - 1) to 2^25 - 1.
+4. Start values: pass 0 starts from all taps 0. Pass 1 starts h_x from the
+   taps of the frame's previous solve and h_s from 0. Passes 2 and 3 start
+   from the previous solve's taps. An inactive carrier's taps start at 0.
+5. ``SOLVE_ITER`` iterations follow. Each updates the active unknowns in
+   increasing i:
+
+   ::
+
+       acc_i = (p~[i] << 10) - sum over active j != i of R~[i][j] * h[j]
+       z     = the left shift that brings d = R~[i][i] (I part) into 2^20 to 2^21 - 1
+       q     = floor(2^40 / (d << z))
+       h[i]  = sat(rnd(acc_i * q, 40 - z), 16)          I and Q
+
+   R~[i][j] * h[j] is a complex product, exact. h[j] is the newest value
+   (Gauss-Seidel).
+
+The taps of the last solve are visible in ``TAP_X0`` to ``TAP_S4``.
+
+Replica and residual
+~~~~~~~~~~~~~~~~~~~~
+
+::
+
+    y[n]    = rnd(sum for k = -2 to 2 of h_x[k] * x[n-k], 10)       complex product, I and Q
+    e[n]    = r[n] - y[n]
+    out[n]  = sat(rnd(e[n], RES_SHIFT), 12)
+
+Frame edges
+~~~~~~~~~~~
+
+The own carrier is continuous, so the replica's x[-2], x[-1], x[4096] and
+x[4097] are true neighbours, rotated with the frame's own phase(n):
+
+* l[-2] and l[-1] are the last two local samples of the previous work frame.
+  After a reset or a BIST run, until the first swap after it, they are 0.
+* l[4096] and l[4097] are the first two samples of the local fill buffer when
+  the cancellation sweep starts. Where the fill buffer holds fewer than two
+  samples then, the missing ones are 0 and ``CNT_EDGE`` increments once.
+
+Correlations never use samples outside the frame.
+
+Passes and sweeps
+-----------------
+
+A sweep reads the work frame once, one sample a cycle, and advances the
+rotator, the interpolator and the operand delay lines. Each lane computes one
+correlation in a correlation sweep, or one tap product in a cancellation
+sweep.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - correlations
+     - sweeps at LANES lanes
+     - solve
+   * - 0
+     - 10 (indices 0 to 9)
+     - ceil(10 / LANES), then one cancellation sweep
+     - own carrier, 5 unknowns
+   * - 1 to 3
+     - 19 (indices 10 to 28)
+     - ceil(19 / LANES), then one cancellation sweep
+     - joint, 10 unknowns, warm start
+
+A cancellation sweep needs five tap products a sample, so with four lanes it
+takes two cycles a sample. The sequencer gathers the accumulators after each
+correlation sweep through a registered chain along the lanes and writes them
+into the solver's store.
+
+Throughput
+~~~~~~~~~~
+
+A re-estimation pass takes ``P = ceil(19 / LANES) * (4096 + o) + c * 4096 + T``
+cycles, where o is the pipeline fill of a sweep, c = ceil(5 / LANES) and T the
+solve. The specification's bound is P of at most 30,000 cycles. A frame lasts
+102,400 cycles at 2 Mbaud. Three re-estimation passes fit a frame when
+
+::
+
+    P0 + 3 * (2048 + D + P) <= 102,400
+
+where P0 is pass 0 and D the decoder's turnaround, from the last residual beat
+of a pass to the first soft beat of the next soft frame. The measured P, P0
+and the resulting budget for D are given in the README's table and in the run
+records. A frame gets at most three re-estimation passes.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - modules
+     - function
+   * - stream inputs
+     - ``pcc_axis_in``
+     - skid buffer on ``comp_``, ``loc_`` and ``soft_``
+   * - frame buffers
+     - ``pcc_frame_ctrl``, ``pcc_sram``
+     - bank roles, write packing, read addressing, frame tags, frame numbers
+   * - rotator
+     - ``pcc_rotator``, ``pcc_sincos``
+     - phase accumulator, sine and cosine table, complex multiply
+   * - interpolator
+     - ``pcc_interp``
+     - two polyphase branches with constant coefficients
+   * - operand hub
+     - ``pcc_operand_hub``
+     - delay lines of x, s and r, operand select for each lane, replica adder
+       tree
+   * - lanes
+     - ``pcc_lane``, LANES copies
+     - complex multiply in two stages, accumulate in one cycle
+   * - sequencer
+     - ``pcc_sequencer``
+     - pass and sweep schedule, gather, swap, pass guard
+   * - solver
+     - ``pcc_solver``, ``pcc_recip``
+     - correlation store, block floating point, Gauss-Seidel, reciprocal
+   * - residual
+     - ``pcc_residual``
+     - align, subtract, shift, round, saturate, output buffer, ``res_`` stream
+   * - registers
+     - ``pcc_apb_bridge``, ``pcc_regs``
+     - APB slave in ``pclk``, four-phase handshake to ``clk``, registers
+   * - memory test
+     - ``pcc_bist_ctrl``, ``pcc_bist_collar``
+     - March C- on all macros in parallel, compare and fail flag at each macro
+   * - wrappers
+     - ``pcc_sram``, ``pcc_clock_gate``, ``pcc_sync``, ``pcc_reset_sync``
+     - macro, ``sg13g2_slgcp_1``, two-flop synchronizer, reset synchronizer
+
+LANES is a parameter of ``pcc_top`` from 4 to 8, set from the first synthesis
+to bring the cell count nearest 31,000.
+
+Unit boundaries
+~~~~~~~~~~~~~~~
+
+The ports below are the contracts between units. Every unit clocked by a gated
+clock receives it from its own ``pcc_clock_gate`` in ``pcc_top``.
+
+``pcc_lane``
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``clk``, ``rst_n``
+     - in
+     - 1
+     - gated lane clock, synchronized reset
+   * - ``in_valid``
+     - in
+     - 1
+     - an operand beat
+   * - ``in_first``
+     - in
+     - 1
+     - the beat starts a new sum: the accumulator loads its product
+   * - ``in_conj``
+     - in
+     - 1
+     - 1: product a * conj(b); 0: a * b
+   * - ``in_a_re``, ``in_a_im``
+     - in
+     - 16
+     - operand a (r, or x or s sign-extended, or a tap)
+   * - ``in_b_re``, ``in_b_im``
+     - in
+     - 12
+     - operand b (x or s)
+   * - ``prod_valid``, ``prod_re``, ``prod_im``
+     - out
+     - 1, 29
+     - the product register
+   * - ``acc_re``, ``acc_im``
+     - out
+     - 41
+     - the accumulator
+   * - ``gather_load``, ``gather_shift``
+     - in
+     - 1
+     - load the gather register from the accumulator, or from the previous
+       lane
+   * - ``gather_in_re``, ``gather_in_im``
+     - in
+     - 41
+     - previous lane's gather register
+   * - ``gather_out_re``, ``gather_out_im``
+     - out
+     - 41
+     - this lane's gather register
+
+A beat on the inputs at edge k is in the lane's input register after edge k,
+in the partial-product registers after k+1, in the product register after k+2
+and in the accumulator after k+3. The accumulate, from the product register
+through the adder and the load select, is one cycle.
+
+``pcc_solver``
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``clk``, ``rst_n``
+     - in
+     - 1
+     - gated solver clock, synchronized reset
+   * - ``corr_wr``, ``corr_index``
+     - in
+     - 1, 5
+     - write one correlation into the store (index as in *Correlations*)
+   * - ``corr_re``, ``corr_im``
+     - in
+     - 41
+     - the correlation
+   * - ``start``
+     - in
+     - 1
+     - one-cycle pulse that starts a solve
+   * - ``pass``
+     - in
+     - 2
+     - 0: own carrier alone from 0; 1: joint, h_s from 0; 2 and 3: joint, warm
+   * - ``iterations``
+     - in
+     - 4
+     - 1 to 15
+   * - ``floor``
+     - in
+     - 32
+     - ``DIAG_FLOOR``
+   * - ``busy``, ``done``
+     - out
+     - 1
+     - busy from start to done; done is a one-cycle pulse
+   * - ``taps_re``, ``taps_im``
+     - out
+     - 160
+     - tap i in bits [16i+15:16i], i as in *Solver*; they change only while
+       busy and are 0 after reset
+
+``pcc_sram``
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``clk``, ``rst_n``
+     - in
+     - 1
+     - free-running ``clk``, synchronized reset
+   * - ``men``, ``wen``, ``ren``, ``addr``, ``din``
+     - in
+     - 1, 1, 1, 10, 32
+     - functional access, sampled by the macro at the edge
+   * - ``dout``
+     - out
+     - 32
+     - read data, registered at the macro's pin edge: a read at edge k gives
+       its word on ``dout`` after edge k+1
+   * - ``bist_cmd``
+     - in
+     - 16
+     - broadcast from ``pcc_bist_ctrl``; its fields are private to the memory
+       test
+   * - ``bist_inject``
+     - in
+     - 1
+     - invert bit 0 of every BIST write into this macro
+   * - ``bist_fail``
+     - out
+     - 1
+     - sticky fail flag of this macro's collar
+
+``pcc_sram`` holds the macro, its read register and its ``pcc_bist_collar``.
+``A_DLY`` is tied to 1 and the byte masks to all ones.
+
+``pcc_bist_ctrl``: ``clk``, ``rst_n``, ``start`` (pulse, ignored while busy),
+``inject``, ``inject_macro[3:0]``, outputs ``busy``, ``done`` (held until the
+next start), ``fail[13:0]``, ``bist_cmd[15:0]`` and ``bist_inject[13:0]``, and
+input ``sram_fail[13:0]``.
+
+``pcc_regs`` faces the core with the active frame parameters (``freq[23:0]``,
+``res_shift[2:0]``, ``diag_floor[31:0]``, ``pass_guard[12:0]``,
+``solve_iter[3:0]``), the BIST controls (``bist_start`` pulse, ``bist_inject``,
+``bist_inject_macro[3:0]``), and takes ``frame_swap`` (pulse), the status
+fields of ``STATUS``, the counter events (``ev_stall``, ``ev_soft_drop[1:0]``
+as a count of 0 to 2, ``ev_tlast_comp``, ``ev_tlast_loc``, ``ev_tlast_soft``,
+``ev_edge``, ``ev_frame_drop``, ``ev_swap``), ``last_pass_cycles[15:0]``, the
+solver's taps and the BIST status. On the APB side it takes one access a cycle
+from ``pcc_apb_bridge`` (``reg_req``, ``reg_write``, ``reg_addr[11:0]``,
+``reg_wdata[31:0]``) and answers in the same cycle (``reg_rdata[31:0]``,
+``reg_err``).
+
+``pcc_clock_gate``: ``clk``, ``en``, ``test_en`` (``scan_en``), ``gclk``.
+``pcc_sync``: ``clk``, ``rst_n``, ``d``, ``q``, one bit, two flip-flops.
+``pcc_reset_sync``: ``clk``, ``rst_n`` (asynchronous in), ``test_mode``,
+``rst_n_out``.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - store
+     - macros
+     - layout
+   * - composite
+     - 2 banks of 4
+     - one sample a word, sample n in macro n[11:10] at address n[9:0]
+   * - local transmit
+     - 2 banks of 2
+     - two samples a word: word m holds l[2m] in [15:0] and l[2m+1] in
+       [31:16]; word m in macro m[10] at address m[9:0]
+   * - soft symbols
+     - 2 banks of 1
+     - word m holds q[2m] in [15:0] and q[2m+1] in [31:16]
+
+Read data is registered at the macro's pin edge with no logic ahead of the
+register. The slow-corner clock-to-output of the macro is 7.25 to 7.55 ns (kit
+Liberty), so after 5% derate and 0.3 ns uncertainty about 1.5 ns remain for the
+wire, the skew and the setup. ``A_DLY`` is tied to 1. ``A_BIST_EN`` changes
+only with no access in the cycle before and after it.
+
+Residual path
+~~~~~~~~~~~~~
+
+The replica path (local read, rotator, hub, lane multiply, adder tree) is
+longer than the composite path (read to subtractor). A cancellation sweep
+therefore decides issue once for each sample, at its local read, and only when
+the residual output buffer has a free entry reserved for it. The composite
+read of the same sample follows a fixed number of cycles later, and the
+rotator and delay lines advance once for each issued sample. Backpressure stops
+issue and never stalls the pipeline. From the composite read to ``res_tdata``
+is at most ten cycles with ``res_tready`` high.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - period
+     - domain
+   * - ``clk``
+     - ``clk``
+     - 10 ns, 40 ns in shift
+     - everything but the APB slave
+   * - ``pclk``
+     - ``pclk``
+     - 20 ns, 40 ns in shift
+     - APB slave, asynchronous to ``clk``
+
+Uncertainty is 300 ps for setup and 50 ps for hold on every clock in every
+mode. The slow corner is slow_1p08V_125C with 5% OCV, and hold is also met at
+fast_1p32V_m40C.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``clk``
+     - ``pclk``
+     - ``test_mode``
+     - ``scan_en``
+     - macros on BIST port
+   * - func
+     - 10 ns
+     - 20 ns
+     - 0
+     - 0
+     - 0
+   * - bist
+     - 10 ns
+     - 20 ns
+     - 0
+     - 0
+     - 1
+   * - shift
+     - 40 ns
+     - 40 ns
+     - 1
+     - timed input
+     - free
+
+In shift mode ``scan_en`` is an ordinary input timed against the 40 ns clocks,
+so that its tree gets setup and hold repair.
+
+APB crossing
+~~~~~~~~~~~~
+
+The APB slave in ``pclk`` passes each access to the ``clk`` side by a
+four-phase handshake of two levels, request and acknowledge, each through a
+``pcc_sync``. The address, data and direction registers of the request are not
+reset by ``presetn`` and load only when a new request starts, so they are
+stable whenever the request level is high on the ``clk`` side.
+
+The ``clk`` domain's reset reaches the ``pclk`` side through a synchronizer that
+``rst_n`` sets asynchronously, followed by two more ``pclk`` flip-flops that
+``rst_n`` does not reset. Only their output is used, so every ``pclk`` register
+sees the ``clk`` reset change at one edge. The ``pclk`` side starts a request
+only when the synchronized acknowledge is low and the ``clk`` domain is out of
+reset, and drops a pending request with an error response when it sees the
+``clk`` domain in reset. After its own reset the ``clk`` side serves no request
+until it has seen the request low. The response data register is reset by
+``presetn`` only.
+
+Test
+----
+
+Every flip-flop is a scan flip-flop (``sg13g2_sdfrbp_1``) on one of ten chains,
+nine on ``clk`` and one on ``pclk``, with ports ``scan_in[9:0]`` and
+``scan_out[9:0]``. The scan ports are declared in the RTL, with ``scan_out``
+tied low there; scan is inserted after the floorplan and stitched by location
+after global placement. No chain ends on the first stage of a synchronizer.
+Clock gates are ``sg13g2_slgcp_1`` behind ``pcc_clock_gate``, with the test
+enable driven by ``scan_en``.
+
+BIST runs March C- on all fourteen macros at once, through their BIST ports.
+The controller broadcasts the address, operation and background along the
+channel, and each macro's collar drives its BIST port and compares the read
+data.
+
+Floorplan
+---------
+
+The outline is a rectangle of about 4 to 1. Utilization is the standard-cell
+area of the placed netlist, spares included and fill, decap and antenna cells
+excluded, over the core area less the macros and their halos. It starts at
+52%.
+
+The eight composite macros sit on the north edge in R0 with their pins facing
+south, bank 0 west of a centre port gap and bank 1 east of it. The local macros
+sit at the two ends of the south edge, bank 0 west and bank 1 east, with the
+soft macros next to them, all in MX with their pins facing north. The centre of
+the south edge holds the operand hub, rotator, interpolator, residual and soft
+input, with the ``soft_`` and ``res_`` pins on its edge. The lanes run along the
+central channel, half on each side of the centre, with the solver and
+sequencer beside the hub. The APB slave, the BIST controller and the clock and
+reset entry sit at the west end of the channel.
