@@ -173,13 +173,16 @@ Timing at the ports
 
 * With ``res_tready`` held high, the residual beats of a pass follow at one a
   cycle (two cycles a beat when LANES is four).
-* A re-estimation pass, from the cycle after the soft frame's last beat to the
-  transfer of its last residual beat, takes at most 30,000 cycles with
-  ``res_tready`` high. The measured figure is reported by the workload run as
-  ``FIGURE pass_cycles`` and is also readable in ``LAST_PASS_CYCLES``.
-* Three re-estimation passes fit a 2 Mbaud frame (102,400 cycles) when the
-  decoder returns each soft frame within the turnaround budget given in the
-  specification (section *Throughput*).
+* A re-estimation pass, from its start to the transfer of its last residual
+  beat, takes at most 30,000 cycles with ``res_tready`` high and
+  ``SOLVE_ITER`` at most 4. A pass starts in the cycle after the last beat of
+  its soft frame when no pass is under way. The measured figure is reported by
+  the workload run as ``FIGURE pass_cycles`` and is also readable in
+  ``LAST_PASS_CYCLES``.
+* With five or more lanes, three re-estimation passes fit a 2 Mbaud frame
+  (102,400 cycles) when the decoder returns each soft frame within the
+  turnaround budget of the specification (section *Throughput*), about 5,400
+  cycles. With four lanes a frame gets two.
 
 Input rules
 ~~~~~~~~~~~
@@ -199,12 +202,14 @@ Input rules
   input is held (``tready`` low) until the partner arrives. The older number
   is the one that the other exceeds by 1 to 7 modulo 16; a difference of 8
   drops the composite frame.
-* A complete fill buffer holds its input (``tready`` low) until the swap. If
-  both composite and local fill buffers are complete while a pass is under
-  way, ``CNT_STALL`` increments once; no sample is dropped.
-* The soft input has two buffers. A complete soft frame that cannot start a
-  pass waits in its buffer; with both buffers holding waiting frames,
-  ``soft_tready`` is low.
+* A complete fill buffer holds its input (``tready`` low) until the swap. When
+  both composite and local fill buffers are complete with equal frame numbers
+  while a pass is under way, ``CNT_STALL`` increments once for that pair; no
+  sample is dropped.
+* The soft input has two buffers. A buffer is busy from the first beat of a
+  soft frame until the frame is dropped or the last correlation sweep of its
+  pass has ended. A complete soft frame that cannot start a pass waits in its
+  buffer. With both buffers busy, ``soft_tready`` is low.
 * A waiting soft frame is dropped, and ``CNT_SOFT_DROP`` increments, when its
   tag differs from the work frame's tag at the moment it could start, when
   three re-estimation passes have already run for the frame, or when the
@@ -238,10 +243,13 @@ While the ``clk`` domain is in reset:
   buffers become empty and the frame tag restarts.
 
 After ``rst_n`` is released, the inputs accept beats in the first cycle and
-discard them up to their next tlast. An APB access that was under way when
-``rst_n`` fell is answered with ``apb_pslverr`` and has no effect, unless its
-write had already been applied, in which case it completes without error. No
-access is applied twice or applied after an error response.
+discard them up to their next tlast. The ``pclk`` side learns of the release
+after at most four ``pclk`` edges. An APB access that starts before then is
+answered with ``apb_pslverr`` and has no effect; one that starts later is
+served normally. An access that was under way when ``rst_n`` fell may be
+answered either way. Whatever its answer, the reset leaves every register at
+its reset value, so no write made before or during the reset is visible after
+it. No access is applied twice.
 
 While the ``pclk`` domain is in reset, ``apb_pready`` and ``apb_pslverr`` are
 low and the stream ports run on. An access that the ``clk`` side has already
@@ -262,8 +270,8 @@ the order the master issues them, one at a time.
   other than a counter, completes with ``apb_pslverr`` high and no effect. A
   read returns 0 there.
 * A write to a counter clears it.
-* ``apb_paddr[1:0]`` and the upper address bits above those listed are part of
-  the decode: only the addresses of the table respond.
+* ``apb_paddr[1:0]`` is ignored. All of ``apb_paddr[11:2]`` is decoded, so only
+  the addresses of the table respond.
 
 Registers
 ---------
@@ -288,12 +296,14 @@ ignore writes.
      - ``BIST_CTRL``
      - RW
      - 0
-     - [0] start (write 1; reads 0), [8] inject, [15:12] inject macro (0 to 13)
+     - [0] start (write 1; reads 0), [8] inject, [15:12] inject macro (0 to 13;
+       14 and 15 inject nowhere)
    * - 0x008
      - ``BIST_STATUS``
      - RO
      - 0
-     - [13:0] fail flag of each macro, [16] busy, [17] done
+     - [13:0] fail flag of each macro, [16] busy (from the start write,
+       pending or running, until done), [17] done
    * - 0x00C
      - ``STATUS``
      - RO
@@ -320,7 +330,7 @@ ignore writes.
    * - 0x01C
      - ``PASS_GUARD``
      - RW, frame
-     - 0x00000200
+     - 0x000004B0
      - [12:0] samples that the composite fill buffer must still need for a
        re-estimation pass to start
    * - 0x020
@@ -363,7 +373,8 @@ ignore writes.
      - ``LAST_PASS_CYCLES``
      - RO
      - 0
-     - [15:0] cycles of the last re-estimation pass, saturating
+     - [15:0] cycles of the last re-estimation pass from its start to its last
+       residual beat, saturating
    * - 0x080 to 0x090
      - ``TAP_X0`` to ``TAP_X4``
      - RO
@@ -400,12 +411,16 @@ Where requests meet
        next swap
    * - a write to a counter in a cycle where it counts
      - the counter is cleared and that count is lost
-   * - a ``BIST_CTRL`` start while BIST is busy
+   * - a ``BIST_CTRL`` start while BIST is pending or busy
      - ignored
    * - a BIST start while a pass is under way or a residual frame is being sent
-     - BIST waits until the pass has ended; no new pass starts meanwhile
-   * - BIST start with soft frames waiting
-     - the waiting soft frames are dropped (counted) when BIST starts
+     - BIST waits until the pass has ended; meanwhile no pass starts and no
+       swap happens
+   * - a BIST start in the cycle of a swap or of a pass start
+     - the swap or the pass goes first; BIST waits for that pass to end
+   * - BIST starting with complete fill buffers or waiting soft frames
+     - they are cleared with the rest of the frame state; waiting soft frames
+       are counted in ``CNT_SOFT_DROP``
    * - a soft frame completing in the cycle of a swap
      - it belongs to the old frame and is dropped
    * - a soft frame whose pass would start while the fill buffer needs no more
@@ -427,7 +442,7 @@ macros in parallel, after any pass under way has ended. While it runs,
 low and ``res_tvalid`` is low. The test is March C- with solid backgrounds
 (10 operations per word, 10,240 cycles at 100 MHz, plus a few cycles of set-up).
 At the end ``BIST_STATUS[17]`` (done) is 1 and bits [13:0] show a failing
-macro each. A start clears done and the fail flags. Afterwards the frame
+macro each. The start write clears done and the fail flags and sets busy. Afterwards the frame
 buffers are empty, the frame tag restarts and every input discards beats up to
 its next tlast.
 

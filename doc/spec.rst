@@ -132,7 +132,7 @@ with the constant coefficients g[t], t = -8 to 8 (g[t] = g[-t]):
 
 They are the root-raised-cosine pulse sampled at half-symbol steps, scaled to
 8192 at its peak and rounded. An even sample uses the nine even taps and an odd
-sample the eight odd taps; the largest output magnitude is 1,679.
+sample the eight odd taps; the largest output magnitude is 1,676.
 
 Correlations
 ~~~~~~~~~~~~
@@ -199,12 +199,15 @@ Solver
 The solver works in block floating point. Every step below is exact integer
 arithmetic, and the reference model repeats it bit for bit.
 
-1. A carrier is active when its diagonal (r_xx[0] or r_ss[0], I part) is at
-   least max(``DIAG_FLOOR``, 1). Pass 0 considers the own carrier only;
-   passes 1 to 3 both. An inactive carrier's taps are 0 for this solve and its
-   rows are skipped. With no carrier active the solve ends with all taps 0.
-2. D is the largest active diagonal and L its bit length. The shift is
-   S = max(0, L - 21).
+1. A carrier is a candidate when its diagonal (r_xx[0] or r_ss[0], I part)
+   is at least max(``DIAG_FLOOR``, 1). Pass 0 considers the own carrier only;
+   passes 1 to 3 both. With no candidate the solve ends with all taps 0.
+2. D is the largest candidate diagonal and L its bit length. The shift is
+   S = max(0, L - 21). A candidate whose shifted diagonal (diagonal >> S) is
+   below 2^10 is dropped, so a carrier more than about 2^11 times weaker than
+   the other never reaches the reciprocal with a zero or coarse divisor. The
+   remaining candidates are the active carriers. An inactive carrier's taps are
+   0 for this solve and its rows are skipped.
 3. Every stored correlation that the solve uses becomes
    ``c~ = sat(c >> S, 22)`` with the symmetric range -(2^21 - 1) to 2^21 - 1,
    I and Q separately; conj is then applied by negating Q of c~. p becomes
@@ -282,19 +285,44 @@ into the solver's store.
 Throughput
 ~~~~~~~~~~
 
-A re-estimation pass takes ``P = ceil(19 / LANES) * (4096 + o) + c * 4096 + T``
+A pass is counted from its start to the transfer of its last residual beat,
+with ``res_tready`` high. A re-estimation pass takes
+
+::
+
+    P = ceil(19 / LANES) * (4096 + o) + c * 4096 + o + T
+
 cycles, where o is the pipeline fill of a sweep, c = ceil(5 / LANES) and T the
-solve. The specification's bound is P of at most 30,000 cycles. A frame lasts
-102,400 cycles at 2 Mbaud. Three re-estimation passes fit a frame when
+solve, which grows with ``SOLVE_ITER``. Pass 0 takes
+``P0 = ceil(10 / LANES) * (4096 + o) + c * 4096 + o + T0``. The
+specification's bound is P of at most 30,000 cycles, which this design meets
+for every LANES from 4 to 8 with ``SOLVE_ITER`` at most 4.
+
+A frame lasts 102,400 cycles at 2 Mbaud. Three re-estimation passes fit a frame
+when
 
 ::
 
     P0 + 3 * (2048 + D + P) <= 102,400
 
-where P0 is pass 0 and D the decoder's turnaround, from the last residual beat
-of a pass to the first soft beat of the next soft frame. The measured P, P0
-and the resulting budget for D are given in the README's table and in the run
-records. A frame gets at most three re-estimation passes.
+where D is the decoder's turnaround, from the last residual beat of a pass to
+the first soft beat of the next soft frame. Even with D = 0 this needs
+P0 + 3P of at most 96,256 cycles, so three passes are reachable only with five
+or more lanes. With five lanes, o of about 20 and T of about 500, P is about
+21,100 and P0 about 12,900, which gives the decoder a turnaround budget of
+
+::
+
+    D <= (102,400 - P0) / 3 - 2048 - P,  about 5,400 cycles.
+
+With four lanes P is about 29,300 and a frame gets two re-estimation passes.
+The measured P and P0 and the resulting budget are given in the run records. A
+frame gets at most three re-estimation passes.
+
+``PASS_GUARD`` resets to 1,200 samples, which at the 2 Mbaud rate (one sample
+every 25 cycles) is 30,000 cycles, the longest pass. A pass that starts with
+more than that still to arrive ends before the fill buffer completes, so the
+swap does not wait.
 
 Units
 -----
