@@ -1,0 +1,129 @@
+module pcc_lane (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               in_valid,
+  input  logic               in_first,
+  input  logic               in_conj,
+  input  logic signed [15:0] in_a_re,
+  input  logic signed [15:0] in_a_im,
+  input  logic signed [11:0] in_b_re,
+  input  logic signed [11:0] in_b_im,
+  output logic               prod_valid,
+  output logic signed [28:0] prod_re,
+  output logic signed [28:0] prod_im,
+  output logic signed [40:0] acc_re,
+  output logic signed [40:0] acc_im,
+  input  logic               gather_load,
+  input  logic               gather_shift,
+  input  logic signed [40:0] gather_in_re,
+  input  logic signed [40:0] gather_in_im,
+  output logic signed [40:0] gather_out_re,
+  output logic signed [40:0] gather_out_im
+);
+
+  logic               op_valid;
+  logic               op_first;
+  logic               op_conj;
+  logic signed [15:0] op_a_re;
+  logic signed [15:0] op_a_im;
+  logic signed [11:0] op_b_re;
+  logic signed [11:0] op_b_im;
+
+  logic               pp_valid;
+  logic               pp_first;
+  logic signed [16:0] a_sum;
+  logic signed [12:0] b_sum;
+  logic signed [12:0] b_diff;
+  logic signed [12:0] b_real;
+  logic signed [12:0] b_imag;
+  logic signed [28:0] pp_common;
+  logic signed [28:0] pp_real;
+  logic signed [28:0] pp_imag;
+
+  logic               prod_first;
+  logic signed [28:0] sum_re;
+  logic signed [28:0] sum_im;
+
+  // input register
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      op_valid <= 1'b0;
+    end else begin
+      op_valid <= in_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    op_first <= in_first;
+    op_conj <= in_conj;
+    op_a_re <= in_a_re;
+    op_a_im <= in_a_im;
+    op_b_re <= in_b_re;
+    op_b_im <= in_b_im;
+  end
+
+  // partial products
+  assign a_sum = 17'(op_a_re) + 17'(op_a_im);
+  assign b_sum = 13'(op_b_re) + 13'(op_b_im);
+  assign b_diff = 13'(op_b_re) - 13'(op_b_im);
+  assign b_real = op_conj ? b_diff : b_sum;
+  assign b_imag = op_conj ? b_sum : b_diff;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pp_valid <= 1'b0;
+    end else begin
+      pp_valid <= op_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pp_first <= op_first;
+    pp_common <= op_b_re * a_sum;
+    pp_real <= op_a_im * b_real;
+    pp_imag <= op_a_re * b_imag;
+  end
+
+  // complex product
+  assign sum_re = pp_common - pp_real;
+  assign sum_im = pp_common - pp_imag;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      prod_valid <= 1'b0;
+    end else begin
+      prod_valid <= pp_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    prod_first <= pp_first;
+    prod_re <= sum_re;
+    prod_im <= sum_im;
+  end
+
+  // accumulator
+  always_ff @(posedge clk) begin
+    if (prod_valid) begin
+      if (prod_first) begin
+        acc_re <= 41'(prod_re);
+        acc_im <= 41'(prod_im);
+      end else begin
+        acc_re <= acc_re + 41'(prod_re);
+        acc_im <= acc_im + 41'(prod_im);
+      end
+    end
+  end
+
+  // gather chain
+  always_ff @(posedge clk) begin
+    if (gather_load) begin
+      gather_out_re <= acc_re;
+      gather_out_im <= acc_im;
+    end else if (gather_shift) begin
+      gather_out_re <= gather_in_re;
+      gather_out_im <= gather_in_im;
+    end
+  end
+
+endmodule
