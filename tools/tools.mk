@@ -1,0 +1,21 @@
+# synthesis
+SYNTH_TOOL ?= gatesyn
+SYNTH_THREADS ?= 8
+SYNTH = $(SYNTH_TOOL) tools/synth.tcl
+SYNTH_VERSION = $(SYNTH_TOOL) --version
+
+# place and route
+PNR_TOOL ?= laypnr
+PNR_THREADS ?= 8
+PNR = $(PNR_TOOL) -threads $(PNR_THREADS) -no_splash -no_init -exit
+PNR_VERSION = $(PNR_TOOL) -version
+
+# simulation
+SIM_TOOL ?= poppy
+SIM = $(SIM_TOOL) sim
+SIM_VERSION = $(SIM_TOOL) --version
+
+# equivalence
+EQUIV_TOOL ?= eqcheck
+EQUIV = $(EQUIV_TOOL) --config
+EQUIV_VERSION = $(EQUIV_TOOL) --version
