@@ -1,0 +1,6 @@
+read_liberty $::env(SLOW_LIB)
+read_liberty $::env(MACRO_SLOW_LIB)
+read_db $::env(STAGE_IN)
+read_sdc $::env(FLOW_SDC)
+source $::env(RC_FILE)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)

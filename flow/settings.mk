@@ -1,0 +1,83 @@
+# design
+export TOP ?= pcc_top
+export RESULTS ?= build/pcc
+export REPORTS ?= $(RESULTS)/reports
+
+# kit, slow corner first
+export KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+export TECH_LEF = $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef
+export SC_LEF = $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+export MACRO = RM_IHPSG13_1P_1024x32_c2_bm_bist
+export MACRO_LEF = $(KIT_REF)/sg13g2_sram/lef/$(MACRO).lef
+export SLOW_LIB = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+export FAST_LIB = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+export MACRO_SLOW_LIB = $(KIT_REF)/sg13g2_sram/lib/$(MACRO)_slow_1p08V_125C.lib
+export MACRO_FAST_LIB = $(KIT_REF)/sg13g2_sram/lib/$(MACRO)_fast_1p32V_m55C.lib
+export RC_FILE = $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+export SIGNOFF_SDC_DIR = /opt/signoff
+
+# synthesis
+export SYNTH_SDC = constraints/func.sdc
+export SYNTH_NETLIST = $(RESULTS)/synth.v
+export SYNTH_STAGES = $(RESULTS)/synth_stages
+export SYNTH_REPORTS = $(REPORTS)
+export CLOCK_GATE_CELL = sg13g2_slgcp_1
+export SCAN_CELL = sg13g2_sdfrbp_1
+export DONT_USE_CELLS = sg13g2_dfrbp_2 sg13g2_dfrbpq_2 sg13g2_sdf* sg13g2_dl* sg13g2_lgcp_1 \
+	sg13g2_sighold sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*
+
+# layout timing
+export FLOW_SDC = constraints/flow.sdc
+export JUDGE_MODES = func bist
+
+# floorplan: the core is sized from the netlist at this utilization
+export CORE_UTILIZATION = 0.52
+export ASPECT_RATIO = 4.0
+export BUFFER_ALLOWANCE = 0.10
+export SPARE_ALLOWANCE = 0.01
+export CORE_MARGIN = 10.0
+export MACRO_HALO = 10.0
+export MIN_CHANNEL = 150.0
+export MIN_PORT_GAP = 100.0
+export MIN_SOUTH_CENTRE = 1000.0
+export SITE = CoreSite
+
+# macros by slot: composite 0-7, local 8-11, soft 12-13
+export MACRO_SLOTS ?= $(foreach slot,0 1 2 3 4 5 6 7 8 9 10 11 12 13,*g_sram?$(slot)?.u_sram.u_macro)
+
+# pins
+export PIN_LAYER_H = Metal3
+export PIN_LAYER_V = Metal2
+export NORTH_PINS = comp_* loc_*
+export SOUTH_PINS = soft_* res_*
+export WEST_PINS = apb_* clk pclk rst_n presetn test_mode scan_en scan_in* scan_out*
+
+# power grid
+export RAIL_WIDTH = 0.44
+export CELL_STRAP_WIDTH = 1.6
+export CELL_STRAP_PITCH = 60.0
+export LENGTH_STRAP_WIDTH = 4.0
+export LENGTH_STRAP_PITCH = 40.0
+export TAP_STRAP_WIDTH = 10.0
+export TAPS_PER_RAIL = 5
+
+# routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+export MIN_ALLOWED_LAYER = Metal1
+export MAX_ALLOWED_LAYER = TopMetal1
+
+# placement; a region budget caps its density through a partial blockage
+export PLACE_DENSITY = 0.60
+export REGION_BUDGETS = channel_west=0.60 channel_centre=0.60 channel_east=0.60 south_centre=0.60 north_gap=0.55
+export PLACE_SEED = 1
+
+# scan
+export SCAN_CHAINS = 10
+export SCAN_CORE_CHAINS = 9
+export SCAN_CORE_CLOCK = clk
+export SCAN_BUS_CLOCK = pclk
+export SCAN_ENABLE = scan_en
+export PORT_BUFFER = sg13g2_buf_2
+export REPAIR_MAX_SLEW = 0.45
+export SYNC_FIRST_STAGES = *.meta *.meta$$*
