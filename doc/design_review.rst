@@ -1,0 +1,199 @@
+Seixal-PCC design review
+========================
+
+The plan was reviewed three times before and during implementation, each time
+by reviewers who had no part in it and were given only the requirements and
+the plan. Each row is a fault that was shown with a failing case, the fix that
+was made, and the test or run that covers it. Runs named ``test=...`` are runs
+of the top-level testbench.
+
+First review of the plan
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - res_tready low for three cycles in a cancellation sweep shifts the rest
+       of the residual frame, because local reads run ahead of composite reads
+     - serious
+     - issue decided once per sample at the local read, with an output buffer
+       entry reserved; the composite read follows at a fixed delay
+     - RUN_BACKPRESSURE
+   * - a soft frame held back by the pass guard runs against the next frame
+       after the swap
+     - serious
+     - tag compared when the pass starts; a soft frame waiting at the swap is
+       dropped and counted
+     - RUN_SOFT
+   * - a frequency offset or shift written mid-frame mixes two signals in the
+       normal equations or gives one residual frame two scalings
+     - serious
+     - frame parameters are written to shadow registers and copied at the swap
+     - RUN_PARAMS
+   * - rst_n pulsing during an APB write lets the write take effect while the
+       master sees PSLVERR
+     - serious
+     - the clk reset reaches the pclk side through an asynchronously set
+       synchronizer; the clk side serves no request after its reset until it
+       has seen the request low
+     - RUN_RESET
+   * - a reset or BIST in mid-frame leaves composite and local samples paired
+       wrongly for good, and BIST can cut a residual transfer
+     - serious
+     - inputs discard up to their next tlast after a reset, a BIST run or a
+       framing error; BIST waits for the pass and the residual frame to end
+     - RUN_RESET, RUN_BIST
+   * - a pass of 29,000 cycles meets the 30,000-cycle bound and still gives
+       only two passes a frame
+     - serious
+     - the decoder turnaround budget is stated and the workload run models it
+       and prints passes_per_frame
+     - test=workload
+   * - 1,260 macro inputs miss hold by about 0.5 ns with balanced clocks
+     - serious
+     - macro clock pins taken about 0.7 ns ahead of the surrounding registers,
+       hold repair for the rest
+     - not yet run: clock tree stage
+   * - the central channel would hold most of the logic at about 69%
+     - serious
+     - south row keeps macros at the ends only; per-region density budgets
+       of at most 60% at the start
+     - placement run, per-region utilization report
+   * - scan_en held by case analysis is never timed along 3.7 mm
+     - serious
+     - scan_en is a timed input in shift mode
+     - shift-mode timing (constraints/shift.sdc)
+   * - the cell budget left out the cost of adders without a full-adder cell
+     - serious
+     - budget revised; LANES set from the first synthesis
+     - first synthesis, cells by unit
+   * - a full-scale frame overflows a 40-bit accumulator
+     - minor
+     - 41-bit accumulators
+     - RUN_FULLSCALE
+   * - a fourth re-estimation pass would be numbered like pass 0
+     - minor
+     - at most three re-estimation passes; later soft frames dropped and
+       counted
+     - RUN_SOFT
+   * - the replica loses the taps that reach the neighbouring frames at the
+       frame edges
+     - minor
+     - previous frame's last two and next frame's first two local samples are
+       used
+     - RUN_EDGES
+   * - BIST draws about twice the workload's power
+     - minor
+     - grid sized for it; drop in a BIST run reported by the project's own
+       analysis
+     - not yet run: power grid analysis
+   * - a standard cell in a south end region lies 346 um from a spare group
+     - minor
+     - spare groups in every region
+     - not yet run: spare cells
+
+Second review of the plan
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - local samples a whole frame ahead of the composite across a BIST run, a
+       reset or one bad tlast pair composite frame 9 with local frame 10 for
+       good
+     - serious
+     - a frame number on comp_tuser and loc_tuser; buffers swap only on equal
+       numbers and the older frame is dropped
+     - RUN_PAIRING
+   * - IR drop taken at the workload's average power, which includes decoder
+       turnaround gaps, understates back-to-back passes by about 19%
+     - serious
+     - power activity taken from a window of back-to-back re-estimation
+       passes with the next frame arriving
+     - test=workload, window b2b_start_ns to b2b_end_ns
+   * - presetn clears the request's address and data while the clk side still
+       sees the request, so a write of address 0 and data 0 is applied
+     - serious
+     - request address, data and direction registers are not reset by presetn
+       and load only when a request starts
+     - RUN_RESET
+   * - the asynchronously set clk-reset flag reaches the PREADY and PSLVERR
+       registers at different pclk edges
+     - serious
+     - two further pclk flip-flops not reset by rst_n follow the flag's
+       synchronizer; minimum rst_n width stated
+     - RUN_RESET
+
+Review of the revised plan
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - a soft frame with one symbol of 4 against a strong own carrier passes
+       the floor, but its diagonal shifts to 0 and the reciprocal divides by 0
+     - serious
+     - a carrier whose shifted diagonal is below 2^10 is inactive for that
+       solve
+     - RUN_FLOOR
+   * - a 30,000-cycle pass cannot give three passes: 12,288 + 3 x (2,048 +
+       30,000) exceeds 102,400
+     - serious
+     - the bound and the turnaround budget are stated per LANES; three passes
+       need five or more lanes
+     - test=workload
+   * - a third soft frame arriving while a pass reads buffer A and B waits
+       overwrites A
+     - serious
+     - a soft buffer stays busy until the last correlation sweep of its pass;
+       soft_tready is low with both busy
+     - RUN_SOFT
+   * - an APB access in the first pclk cycle after rst_n is released cannot
+       be served as the interface said
+     - serious
+     - the response window of four pclk edges is stated; either answer is
+       allowed there, and PSLVERR means no effect
+     - RUN_RESET
+   * - a PASS_GUARD of 512 samples lets a 29,000-cycle pass start 12,800
+       cycles before the frame completes
+     - minor
+     - PASS_GUARD resets to 1,200 samples (30,000 cycles at 2 Mbaud)
+     - RUN_PARAMS
+   * - BIST pending when a matching frame pair completes has three possible
+       outcomes
+     - minor
+     - while BIST is pending no swap and no pass starts; BIST clears the
+       frame state
+     - RUN_BIST
+   * - apb_paddr[1:0] ignored in one place and decoded in another
+     - minor
+     - ignored
+     - RUN_REGS
+   * - a soft frame that waits for a pass counts its wait in the pass time
+     - minor
+     - pass time counted from the pass start
+     - test=workload
+   * - BIST inject macro 14 and 15, and status while pending, undefined
+     - minor
+     - 14 and 15 inject nowhere; busy from the start write until done
+     - RUN_BIST
+   * - CNT_STALL counts twice for one swap when a dropped frame is replaced
+       during a pass
+     - minor
+     - counted once per matching pair
+     - RUN_PAIRING
