@@ -179,10 +179,11 @@ Timing at the ports
   its soft frame when no pass is under way. The measured figure is reported by
   the workload run as ``FIGURE pass_cycles`` and is also readable in
   ``LAST_PASS_CYCLES``.
-* With five or more lanes, three re-estimation passes fit a 2 Mbaud frame
-  (102,400 cycles) when the decoder returns each soft frame within the
-  turnaround budget of the specification (section *Throughput*), about 5,400
-  cycles. With four lanes a frame gets two.
+* The block is built with four lanes, which give two re-estimation passes in a
+  2 Mbaud frame (102,400 cycles) when the decoder returns each soft frame
+  within 9,114 cycles of the last residual beat (specification, section
+  *Throughput*). A third soft frame of the same frame waits for the pass guard
+  and is dropped at the swap.
 
 Input rules
 ~~~~~~~~~~~

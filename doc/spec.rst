@@ -308,16 +308,33 @@ when
 where D is the decoder's turnaround, from the last residual beat of a pass to
 the first soft beat of the next soft frame. Even with D = 0 this needs
 P0 + 3P of at most 96,256 cycles, so three passes are reachable only with five
-or more lanes. With five lanes, o of about 20 and T of about 500, P is about
-21,100 and P0 about 12,900, which gives the decoder a turnaround budget of
+or more lanes. A pass must also start while the composite fill buffer still
+needs more than ``PASS_GUARD`` samples, that is within
+``25 * (4096 - PASS_GUARD)`` cycles of the swap at the 2 Mbaud rate.
 
-::
+.. list-table::
+   :header-rows: 1
 
-    D <= (102,400 - P0) / 3 - 2048 - P,  about 5,400 cycles.
+   * - LANES
+     - P0
+     - P
+     - passes a frame
+     - decoder turnaround budget D
+   * - 4
+     - 20,791
+     - 29,285
+     - 2
+     - 9,114 (second pass before the guard closes)
+   * - 5
+     - 12,590
+     - 21,084
+     - 3
+     - 3,832 (third pass before the guard closes)
 
-With four lanes P is about 29,300 and a frame gets two re-estimation passes.
-The measured P and P0 and the resulting budget are given in the run records. A
-frame gets at most three re-estimation passes.
+The figures are cycle counts of the RTL with ``res_tready`` high and
+``SOLVE_ITER`` at 4. The block is built with LANES = 4 (section *Size*), so a
+frame gets two re-estimation passes and the pass bound of 30,000 cycles holds
+with 715 cycles to spare. A frame gets at most three re-estimation passes.
 
 ``PASS_GUARD`` resets to 1,200 samples, which at the 2 Mbaud rate (one sample
 every 25 cycles) is 30,000 cycles, the longest pass. A pass that starts with
@@ -335,7 +352,8 @@ Units
      - function
    * - stream inputs
      - ``pcc_axis_in``
-     - skid buffer on ``comp_``, ``loc_`` and ``soft_``
+     - input register on ``comp_``, ``loc_`` and ``soft_``, with ``tready``
+       from the registered frame state
    * - frame buffers
      - ``pcc_frame_ctrl``, ``pcc_sram``
      - bank roles, write packing, read addressing, frame tags, frame numbers
@@ -373,6 +391,35 @@ Units
 
 LANES is a parameter of ``pcc_top`` from 4 to 8, set from the first synthesis
 to bring the cell count nearest 31,000.
+
+Size
+~~~~
+
+The first synthesis counted logic cells (buffers and ties aside) by unit. The
+plan's estimate of about 31,000 cells at five lanes was too low by about half,
+mainly in the solver, whose correlation store, four multipliers and tap
+registers need about 18,000 cells, and in the operand hub, interpolator and
+residual buffer. The count at each LANES tried:
+
+.. list-table::
+   :header-rows: 1
+
+   * - LANES
+     - logic cells
+     - lanes
+     - solver
+   * - 5
+     - 61,726
+     - 21,023
+     - 18,448
+   * - 4
+     - 57,364
+     - 16,686
+     - 18,653
+
+Four lanes, the smallest count allowed, is nearest 31,000, so LANES = 4. The
+solver is kept at one complex multiply-accumulate a cycle, because a slower
+solver would push the four-lane pass past 30,000 cycles.
 
 Unit boundaries
 ~~~~~~~~~~~~~~~
@@ -645,7 +692,11 @@ APB crossing
 
 The APB slave in ``pclk`` passes each access to the ``clk`` side by a
 four-phase handshake of two levels, request and acknowledge, each through a
-``pcc_sync``. The address, data and direction registers of the request are not
+``pcc_sync``. The crossing needs ``clk`` to be at least 1.5 times as fast as ``pclk``
+(three ``clk`` periods within two ``pclk`` periods), so that after a ``presetn``
+the ``clk`` side finishes a request already in its synchronizer before the
+``pclk`` side samples the acknowledge again. At 10 and 20 ns this holds with
+about 10 ns to spare. The address, data and direction registers of the request are not
 reset by ``presetn`` and load only when a new request starts, so they are
 stable whenever the request level is high on the ``clk`` side.
 
