@@ -1,0 +1,51 @@
+Runs
+====
+
+One row for each run of the flow that decided something. Timing is setup and
+hold at slow_1p08V_125C in func mode unless the row says otherwise; placed
+figures use ideal clocks and estimated wires. The record of each run is the
+file named in the first column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - LANES
+     - stage reached
+     - WNS ns
+     - TNS ns
+     - hold WNS ns
+     - overflow
+     - DRC
+     - logic cells
+     - core um
+   * - first_synthesis
+     - 5, 4
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 61,726; 57,364
+     - 
+   * - first_placement (five lanes)
+     - 5
+     - detailed placement
+     - -0.449
+     - -5.6
+     - -0.549
+     - 
+     - 
+     - 61,726
+     - 4,324 x 1,081
+   * - first_placement (four lanes)
+     - 4
+     - detailed placement
+     - -1.053
+     - -20.1
+     - -0.497
+     - 
+     - 
+     - 57,364
+     - 4,256 x 1,066
