@@ -44,6 +44,15 @@ module pcc_lane (
   logic signed [28:0] sum_re;
   logic signed [28:0] sum_im;
 
+  logic [29:0]        low_re;
+  logic [29:0]        low_im;
+  logic [11:0]        up_re;
+  logic [11:0]        up_im;
+  logic [11:0]        down_re;
+  logic [11:0]        down_im;
+  logic [11:0]        flip_re;
+  logic [11:0]        flip_im;
+
   // input register
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -103,14 +112,46 @@ module pcc_lane (
   end
 
   // accumulator
+  // the low 29 bits add, and their carry less the product's sign steps the high bits; the steps
+  // flip prefix masks taken from the accumulator alone, so the carry chain ends at bit 29
+  assign low_re = {1'b0, acc_re[28:0]} + {1'b0, prod_re[28:0]};
+  assign low_im = {1'b0, acc_im[28:0]} + {1'b0, prod_im[28:0]};
+
+  assign up_re[0] = 1'b1;
+  assign up_im[0] = 1'b1;
+  assign down_re[0] = 1'b1;
+  assign down_im[0] = 1'b1;
+
+  for (genvar b = 1; b < 12; b++) begin : g_mask
+    assign up_re[b] = &acc_re[28+b:29];
+    assign up_im[b] = &acc_im[28+b:29];
+    assign down_re[b] = ~|acc_re[28+b:29];
+    assign down_im[b] = ~|acc_im[28+b:29];
+  end
+
+  always_comb begin
+    flip_re = '0;
+    if (low_re[29] && !prod_re[28]) begin
+      flip_re = up_re;
+    end else if (!low_re[29] && prod_re[28]) begin
+      flip_re = down_re;
+    end
+    flip_im = '0;
+    if (low_im[29] && !prod_im[28]) begin
+      flip_im = up_im;
+    end else if (!low_im[29] && prod_im[28]) begin
+      flip_im = down_im;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (prod_valid) begin
       if (prod_first) begin
         acc_re <= 41'(prod_re);
         acc_im <= 41'(prod_im);
       end else begin
-        acc_re <= acc_re + 41'(prod_re);
-        acc_im <= acc_im + 41'(prod_im);
+        acc_re <= {acc_re[40:29] ^ flip_re, low_re[28:0]};
+        acc_im <= {acc_im[40:29] ^ flip_im, low_im[28:0]};
       end
     end
   end

@@ -265,10 +265,10 @@ module pcc_operand_hub #(
   logic signed [28:0] tap_prod_im [5];
   logic               tree_first;
   logic               tree_second;
-  logic signed [31:0] pair01_re;
-  logic signed [31:0] pair01_im;
-  logic signed [31:0] pair23_re;
-  logic signed [31:0] pair23_im;
+  logic signed [29:0] pair01_re;
+  logic signed [29:0] pair01_im;
+  logic signed [29:0] pair23_re;
+  logic signed [29:0] pair23_im;
   logic signed [31:0] single4_re;
   logic signed [31:0] single4_im;
   logic               sum_ready;
@@ -304,10 +304,10 @@ module pcc_operand_hub #(
   // with four lanes the pairs hold the first beat while the fifth product follows
   always_ff @(posedge clk) begin
     if (LANES != 4 || tree_first) begin
-      pair01_re <= 32'(tap_prod_re[0]) + 32'(tap_prod_re[1]);
-      pair01_im <= 32'(tap_prod_im[0]) + 32'(tap_prod_im[1]);
-      pair23_re <= 32'(tap_prod_re[2]) + 32'(tap_prod_re[3]);
-      pair23_im <= 32'(tap_prod_im[2]) + 32'(tap_prod_im[3]);
+      pair01_re <= 30'(tap_prod_re[0]) + 30'(tap_prod_re[1]);
+      pair01_im <= 30'(tap_prod_im[0]) + 30'(tap_prod_im[1]);
+      pair23_re <= 30'(tap_prod_re[2]) + 30'(tap_prod_re[3]);
+      pair23_im <= 30'(tap_prod_im[2]) + 30'(tap_prod_im[3]);
     end
     if (LANES != 4 || tree_second) begin
       single4_re <= 32'(tap_prod_re[4]);
@@ -315,8 +315,8 @@ module pcc_operand_hub #(
     end
   end
 
-  assign total_re = pair01_re + pair23_re + single4_re + 32'sd512;
-  assign total_im = pair01_im + pair23_im + single4_im + 32'sd512;
+  assign total_re = 32'(pair01_re) + 32'(pair23_re) + single4_re + 32'sd512;
+  assign total_im = 32'(pair01_im) + 32'(pair23_im) + single4_im + 32'sd512;
 
   always_ff @(posedge clk) begin
     y_re <= 22'(total_re >>> 10);

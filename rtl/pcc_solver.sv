@@ -106,6 +106,14 @@ module pcc_solver (
   logic               term_conj;
 
   // pipeline
+  slot_t              s0_kind;
+  logic               s0_conj;
+  logic               s0_for_s;
+  logic [3:0]         s0_target;
+  logic [3:0]         s0_unknown_i;
+  logic [3:0]         s0_unknown_j;
+  logic [4:0]         s0_term_addr;
+
   slot_t              s1_kind;
   logic               s1_conj;
   logic               s1_for_s;
@@ -159,6 +167,14 @@ module pcc_solver (
   logic signed [41:0] acc_im;
   logic signed [41:0] acc_hold_re;
   logic signed [41:0] acc_hold_im;
+  logic [38:0]        acc_low_re;
+  logic [38:0]        acc_low_im;
+  logic [3:0]         acc_up_re;
+  logic [3:0]         acc_up_im;
+  logic [3:0]         acc_down_re;
+  logic [3:0]         acc_down_im;
+  logic [3:0]         acc_flip_re;
+  logic [3:0]         acc_flip_im;
 
   function automatic logic [30:0] normalize(input logic [40:0] value, input logic wide);
     logic [5:0]  width;
@@ -473,31 +489,49 @@ module pcc_solver (
     .shift    (recip_shift)
   );
 
-  // issue: read the store and the taps
+  // issue: register the read indices
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      s1_kind <= SLOT_NONE;
+      s0_kind <= SLOT_NONE;
     end else begin
-      s1_kind <= issue_stall ? SLOT_NONE : issue_kind;
+      s0_kind <= issue_stall ? SLOT_NONE : issue_kind;
     end
   end
 
   always_ff @(posedge clk) begin
-    s1_conj <= term_conj;
-    s1_for_s <= prev_unknown >= 4'd5;
-    s1_target <= prev_unknown;
-    s1_h_re <= h_re[unknown_j];
-    s1_h_im <= h_im[unknown_j];
-    if (issue_kind == SLOT_P) begin
-      s1_mant_re <= p_mant_re[unknown_i];
-      s1_mant_im <= p_mant_im[unknown_i];
-      s1_exp_re <= {1'b0, p_exp_re[unknown_i]};
-      s1_exp_im <= {1'b0, p_exp_im[unknown_i]};
+    s0_conj <= term_conj;
+    s0_for_s <= prev_unknown >= 4'd5;
+    s0_target <= prev_unknown;
+    s0_unknown_i <= unknown_i;
+    s0_unknown_j <= unknown_j;
+    s0_term_addr <= term_addr;
+  end
+
+  // read the store and the taps
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s1_kind <= SLOT_NONE;
     end else begin
-      s1_mant_re <= 26'(r_mant_re[term_addr]);
-      s1_mant_im <= 26'(r_mant_im[term_addr]);
-      s1_exp_re <= r_exp_re[term_addr];
-      s1_exp_im <= r_exp_im[term_addr];
+      s1_kind <= s0_kind;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s1_conj <= s0_conj;
+    s1_for_s <= s0_for_s;
+    s1_target <= s0_target;
+    s1_h_re <= h_re[s0_unknown_j];
+    s1_h_im <= h_im[s0_unknown_j];
+    if (s0_kind == SLOT_P) begin
+      s1_mant_re <= p_mant_re[s0_unknown_i];
+      s1_mant_im <= p_mant_im[s0_unknown_i];
+      s1_exp_re <= {1'b0, p_exp_re[s0_unknown_i]};
+      s1_exp_im <= {1'b0, p_exp_im[s0_unknown_i]};
+    end else begin
+      s1_mant_re <= 26'(r_mant_re[s0_term_addr]);
+      s1_mant_im <= 26'(r_mant_im[s0_term_addr]);
+      s1_exp_re <= r_exp_re[s0_term_addr];
+      s1_exp_im <= r_exp_im[s0_term_addr];
     end
   end
 
@@ -599,6 +633,38 @@ module pcc_solver (
   end
 
   // accumulate
+  // the low 38 bits subtract, and the product's sign less their borrow steps the high bits
+  // by flipping prefix masks of the accumulator, so the borrow chain ends at bit 38
+  assign acc_low_re = {1'b0, acc_re[37:0]} - {1'b0, s4_prod_re};
+  assign acc_low_im = {1'b0, acc_im[37:0]} - {1'b0, s4_prod_im};
+
+  assign acc_up_re[0] = 1'b1;
+  assign acc_up_im[0] = 1'b1;
+  assign acc_down_re[0] = 1'b1;
+  assign acc_down_im[0] = 1'b1;
+
+  for (genvar b = 1; b < 4; b++) begin : g_acc_mask
+    assign acc_up_re[b] = &acc_re[37+b:38];
+    assign acc_up_im[b] = &acc_im[37+b:38];
+    assign acc_down_re[b] = ~|acc_re[37+b:38];
+    assign acc_down_im[b] = ~|acc_im[37+b:38];
+  end
+
+  always_comb begin
+    acc_flip_re = '0;
+    if (s4_prod_re[37] && !acc_low_re[38]) begin
+      acc_flip_re = acc_up_re;
+    end else if (!s4_prod_re[37] && acc_low_re[38]) begin
+      acc_flip_re = acc_down_re;
+    end
+    acc_flip_im = '0;
+    if (s4_prod_im[37] && !acc_low_im[38]) begin
+      acc_flip_im = acc_up_im;
+    end else if (!s4_prod_im[37] && acc_low_im[38]) begin
+      acc_flip_im = acc_down_im;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (s4_kind == SLOT_P) begin
       acc_hold_re <= acc_re;
@@ -606,8 +672,8 @@ module pcc_solver (
       acc_re <= 42'(p_hold_re) <<< 10;
       acc_im <= 42'(p_hold_im) <<< 10;
     end else if (s4_kind == SLOT_TERM) begin
-      acc_re <= acc_re - 42'(s4_prod_re);
-      acc_im <= acc_im - 42'(s4_prod_im);
+      acc_re <= {acc_re[41:38] ^ acc_flip_re, acc_low_re[37:0]};
+      acc_im <= {acc_im[41:38] ^ acc_flip_im, acc_low_im[37:0]};
     end
   end
 
