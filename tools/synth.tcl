@@ -27,6 +27,9 @@ if {[llength $gates]} {
 
 read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $::env(SYNTH_SDC)
 
+# aim under the period: placed timing with 5% derates reads up to 0.9 ns worse than the estimate
+set_layout_estimate -figures {aim 0.85}
+
 synthesize -stages $::env(SYNTH_STAGES)
 
 report_results > $::env(SYNTH_REPORTS)/synth_results.txt
