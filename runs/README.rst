@@ -49,3 +49,23 @@ file named in the first column.
      - 
      - 57,364
      - 4,256 x 1,066
+   * - placement_timing (RTL fixes)
+     - 4
+     - detailed placement
+     - -0.217
+     - -0.8
+     - -0.551
+     - 
+     - 
+     - 57,487
+     - 4,256 x 1,066
+   * - placement_timing (aim at 8.5 ns)
+     - 4
+     - detailed placement
+     - +0.060
+     - 0.0
+     - -0.519
+     - 
+     - 
+     - 58,630
+     - 4,264 x 1,070
