@@ -19,3 +19,10 @@ SIM_VERSION = $(SIM_TOOL) --version
 EQUIV_TOOL ?= eqcheck
 EQUIV = $(EQUIV_TOOL) --config
 EQUIV_VERSION = $(EQUIV_TOOL) --version
+EQUIV_THREADS ?= 8
+EQUIV_WALL_S ?= 600
+EQUIV_CHECK = SYNTH_TOOL=$(SYNTH_TOOL) EQUIV_TOOL=$(EQUIV_TOOL) EQUIV_THREADS=$(EQUIV_THREADS) \
+	EQUIV_WALL_S=$(EQUIV_WALL_S) tools/equiv_check.sh
+
+# gate-level simulation from X, with the kit's models and no timing
+GATE_SIM = $(SIM_TOOL) sim -nospecify -DFUNCTIONAL --top
