@@ -1,5 +1,6 @@
 include tools/tools.mk
 include flow/settings.mk
+-include flow/backend.mk
 
 SHELL := /bin/bash
 OPENROAD ?= openroad
@@ -19,7 +20,8 @@ define layout_stage
 	echo "$(3) $$(( $$(date +%s) - start )) s" | tee -a $(LOGS)/runtime.txt
 endef
 
-.PHONY: synth floorplan place ci-flow ci-flow-bad flow-checks cells report-regions check-floorplan check-floorplan-bad image timing versions
+.PHONY: synth floorplan place ci-flow ci-flow-bad flow-checks cells report-regions check-floorplan check-floorplan-bad image timing versions \
+	ci ci-function ci-early equiv equiv-bad scan-sim scan-sim-bad xsim xsim-bad
 
 synth: $(SYNTH_NETLIST)
 
@@ -58,6 +60,8 @@ $(RESULTS)/3_3_repair.odb: $(RESULTS)/3_2_scan_stitch.odb flow/repair.tcl
 $(RESULTS)/3_4_detail_place.odb: $(RESULTS)/3_3_repair.odb flow/detail_place.tcl
 	$(call layout_stage,$<,$@,detail_place)
 	@cp $(RESULTS)/3_4_detail_place.def $(RESULTS)/placed.def
+
+$(RESULTS)/placed.def: $(RESULTS)/3_4_detail_place.odb
 
 place: $(RESULTS)/3_4_detail_place.odb timing report-regions check-floorplan image
 
@@ -113,6 +117,93 @@ flow-checks:
 	    grep -q "^check flow $$mode: " $(LOGS)/flow_check_$$mode.log || { echo "ci-flow: the $$mode check stopped early"; status=1; }; \
 	    layout=0; \
 	done; exit $$status
+
+# continuous integration: every step runs, and any failure fails the whole
+CI_STEPS := ci-function ci-flow equiv ci-early check-floorplan
+CI_CORES ?= 8
+SIGNOFF_OUT ?= build/signoff
+
+ci:
+	@status=0; for step in $(CI_STEPS); do \
+	    start=$$(date +%s); \
+	    $(MAKE) --no-print-directory $$step || { echo "ci: $$step FAILED"; status=1; }; \
+	    echo "ci: $$step $$(( $$(date +%s) - start )) s"; \
+	done; exit $$status
+
+ci-function:
+	signoff run signoff/pcc.toml -j $(CI_CORES) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci-function
+
+ci-early: $(RESULTS)/3_2_scan_stitch.odb
+	signoff run signoff/pcc.toml -j $(CI_CORES) --early $(RESULTS)/3_2_scan_stitch.def --out $(SIGNOFF_OUT)/ci-early
+
+# the last netlist of the CI flow, stitched, against the RTL in functional mode
+CLOCK_PORTS := $(shell $(PYTHON) -c 'import json; print(" ".join(c["port"] for c in json.load(open("design.json"))["clocks"]))')
+
+EQUIV_DIR ?= $(RESULTS)/equiv
+
+equiv: $(RESULTS)/3_2_scan_stitch.odb scripts/write_netlist.tcl
+	@mkdir -p $(LOGS) $(EQUIV_DIR)
+	@STAGE_IN=$< NETLIST=$(EQUIV_DIR)/stitched.v NETLIST_COPY=$(EQUIV_DIR)/netlist.v DESIGN_EDIT=$(EQUIV_EDIT) \
+	    REMOVED_PORTS=scan_out $(PNR) scripts/write_netlist.tcl > $(EQUIV_DIR)/write_netlist.log 2>&1 \
+	    || { tail -n 20 $(EQUIV_DIR)/write_netlist.log; exit 1; }
+	@CLOCK_PORTS="$(CLOCK_PORTS)" HELD_INPUTS="$(SCAN_ENABLE)=0" REMOVED_PORTS=scan_out \
+	    $(EQUIV_CHECK) $(RESULTS) $(EQUIV_DIR)/netlist.v
+
+# the check must find the difference, not merely give no answer
+equiv-bad: $(RESULTS)/3_2_scan_stitch.odb
+	@$(MAKE) --no-print-directory equiv EQUIV_DIR=$(RESULTS)/equiv_bad EQUIV_EDIT=tests/cases/unreset_control.tcl \
+	    | tee $(LOGS)/equiv_bad.log; \
+	    grep -q "^equiv: exit 1," $(LOGS)/equiv_bad.log \
+	        || { echo "equiv-bad: the check did not find the unreset register"; exit 1; }; \
+	    echo "equiv-bad: the check failed, as it must"
+
+# gate-level simulations of the placed netlist; a case of tests/cases of the
+# same name edits the layout before the netlist is written
+SIM_DB ?= $(RESULTS)/3_4_detail_place.odb
+CELL_MODELS := $(addprefix $(KIT_REF)/sg13g2_stdcell/verilog/,sg13g2_udp.v sg13g2_stdcell.v) \
+	$(addprefix $(KIT_REF)/sg13g2_sram/verilog/,RM_IHPSG13_1P_core_behavioral_bm_bist.v $(MACRO).v)
+
+$(RESULTS)/sim/%.v: $(SIM_DB) scripts/write_netlist.tcl
+	@mkdir -p $(LOGS) $(RESULTS)/sim
+	@STAGE_IN=$< NETLIST=$@ DESIGN_EDIT=$(wildcard tests/cases/$*.tcl) \
+	    $(PNR) scripts/write_netlist.tcl > $(LOGS)/sim_$*.log 2>&1 || { tail -n 20 $(LOGS)/sim_$*.log; exit 1; }
+$(RESULTS)/sim/scan_cut.v: tests/cases/scan_cut.tcl
+$(RESULTS)/sim/unreset_control.v: tests/cases/unreset_control.tcl
+
+# NAME, NETLIST: the bench scripts/NAME.sv on a netlist; passes on its PASS line
+define gate_sim
+	@$(GATE_SIM) $(1) $(CELL_MODELS) $(2) scripts/$(1).sv $(3) > $(LOGS)/$(1)_$(notdir $(2:.v=)).log 2>&1; \
+	    status=$$?; grep -h "^[a-z]*: \|PASS\|FAIL" $(LOGS)/$(1)_$(notdir $(2:.v=)).log; \
+	    [ $$status -eq 0 ] && grep -q "^[A-Z]* PASS" $(LOGS)/$(1)_$(notdir $(2:.v=)).log \
+	        || { echo "$(1) failed on $(2), see $(LOGS)/$(1)_$(notdir $(2:.v=)).log"; exit 1; }
+endef
+
+# every scan flop of the netlist on the chains that the stitch reported
+SCAN_ARGS = $$(awk '{printf "+length%s=%s +clock%s=%s ", $$2, $$4, $$2, $$3}' $(REPORTS)/scan_chains.txt)
+scan_flops = $$(awk '{total += $$4} END {print total}' $(REPORTS)/scan_chains.txt) -eq $$(grep -c "^ *$(SCAN_CELL:_1=)_[0-9]* " $(1))
+
+SIM_NETLIST ?= $(RESULTS)/sim/design.v
+
+scan-sim: $(SIM_NETLIST)
+	@[ $(call scan_flops,$<) ] || { echo "scan-sim: the chains do not hold every scan flop of $<"; exit 1; }
+	$(call gate_sim,scan_shift_tb,$<,$(SCAN_ARGS))
+
+scan-sim-bad: $(RESULTS)/sim/scan_cut.v
+	@if $(MAKE) --no-print-directory scan-sim SIM_NETLIST=$<; then \
+	    echo "scan-sim-bad: the simulation passed a cut chain"; exit 1; fi; \
+	    grep -q "chain 4 FAIL" $(LOGS)/scan_shift_tb_scan_cut.log \
+	        || { echo "scan-sim-bad: the simulation missed the cut in chain 4"; exit 1; }; \
+	    echo "scan-sim-bad: the simulation failed, as it must"
+
+xsim: $(SIM_NETLIST)
+	$(call gate_sim,reset_x_tb,$<)
+
+xsim-bad: $(RESULTS)/sim/unreset_control.v
+	@if $(MAKE) --no-print-directory xsim SIM_NETLIST=$<; then \
+	    echo "xsim-bad: the simulation passed an unreset res_tvalid"; exit 1; fi; \
+	    grep -q "^xsim: res_tvalid unknown" $(LOGS)/reset_x_tb_unreset_control.log \
+	        || { echo "xsim-bad: the simulation missed the unreset res_tvalid"; exit 1; }; \
+	    echo "xsim-bad: the simulation failed, as it must"
 
 versions:
 	@$(SYNTH_VERSION)

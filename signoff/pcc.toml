@@ -33,3 +33,54 @@ mode = "func"
 workload = "test=workload"
 from_ns = "b2b_start_ns"
 to_ns = "b2b_end_ns"
+
+# the locked budgets name no test ports, and no functional port in shift mode
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "comp_*"
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+modes = ["shift"]
+
+[[timing.port]]
+name = "loc_*"
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+modes = ["shift"]
+
+[[timing.port]]
+name = "soft_*"
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+driver = "sg13g2_buf_4"
+load_ff = 20
+modes = ["shift"]
+
+[[timing.port]]
+name = "res_*"
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+modes = ["shift"]
+
+[[timing.port]]
+name = "apb_*"
+input_ns = [0.0, 9.0]
+output_ns = [0.0, 9.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+modes = ["shift"]
+
+[platform]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
