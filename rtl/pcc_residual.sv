@@ -91,6 +91,7 @@ module pcc_residual #(
       fill <= '0;
       sample <= '0;
       res_tvalid <= 1'b0;
+      res_tlast <= 1'b0;
       credit <= 1'b0;
       last_done <= 1'b0;
     end else begin
@@ -100,6 +101,7 @@ module pcc_residual #(
       end
       if (load) begin
         read_ptr <= (read_ptr == PW'(DEPTH - 1)) ? '0 : read_ptr + 1'b1;
+        res_tlast <= buffer[read_ptr][24];
       end
       fill <= fill + (PW+1)'(diff_valid) - (PW+1)'(load);
       if (load) begin
@@ -118,7 +120,6 @@ module pcc_residual #(
     end
     if (load) begin
       res_tdata <= buffer[read_ptr][23:0];
-      res_tlast <= buffer[read_ptr][24];
     end
   end
 
