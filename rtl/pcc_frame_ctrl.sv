@@ -112,7 +112,7 @@ module pcc_frame_ctrl (
   logic [1:0]  soft_state [2];
   logic        soft_tag [2];
   logic        soft_oldest;
-  logic [15:0] soft_wait_cycles [2];
+  logic [15:0] pass_cycle_count;
   logic        pass_buffer;
   logic        pass_from_soft;
   logic        stall_seen;
@@ -354,24 +354,19 @@ module pcc_frame_ctrl (
     end
   end
 
-  // cycles from the last soft beat to the last residual beat
+  // cycles of a re-estimation pass, its start cycle included
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      soft_wait_cycles[0] <= '0;
-      soft_wait_cycles[1] <= '0;
+      pass_cycle_count <= '0;
       last_pass_cycles <= '0;
     end else begin
-      for (int b = 0; b < 2; b++) begin
-        logic buffer_now;
-        buffer_now = (soft_count == 11'd0) ? soft_new_target : soft_target;
-        if (soft_complete && buffer_now == 1'(b)) begin
-          soft_wait_cycles[b] <= 16'd1;
-        end else if ((soft_state[b] == SOFT_WAIT || soft_state[b] == SOFT_BUSY) && soft_wait_cycles[b] != 16'hFFFF) begin
-          soft_wait_cycles[b] <= soft_wait_cycles[b] + 16'd1;
-        end
+      if (soft_start) begin
+        pass_cycle_count <= 16'd2;
+      end else if (pass_active && pass_cycle_count != 16'hFFFF) begin
+        pass_cycle_count <= pass_cycle_count + 16'd1;
       end
       if (pass_done && pass_from_soft) begin
-        last_pass_cycles <= soft_wait_cycles[pass_buffer];
+        last_pass_cycles <= pass_cycle_count;
       end
     end
   end

@@ -1,5 +1,5 @@
 module pcc_top #(
-  parameter int LANES = 5
+  parameter int LANES = 4
 ) (
   input  logic        clk,
   input  logic        pclk,

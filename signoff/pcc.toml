@@ -84,3 +84,23 @@ modes = ["shift"]
 
 [platform]
 lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
+
+[[coverage.exclude]]
+module = "pcc_sincos"
+text = ["default: value = 11'd0;"]
+reason = "the fold keeps the table index within 0 to 128, and the case lists every one of them"
+
+[[coverage.exclude]]
+module = "pcc_solver"
+text = ["solve_iterations <= (iterations == 4'd0) ? 4'd1 : iterations;"]
+reason = "SOLVE_ITER stores 1 for a write of 0 and resets to 4, so the solver never receives 0 iterations"
+
+[[coverage.exclude]]
+module = "pcc_solver"
+text = ["default: begin"]
+reason = "the state register takes only the six codes of its type; the default serves the two unused codes"
+
+[[coverage.exclude]]
+module = "pcc_bist_ctrl"
+text = ["default: begin"]
+reason = "the state register takes only the six codes of its type; the default serves the two unused codes"
