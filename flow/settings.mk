@@ -11,8 +11,11 @@ export MACRO = RM_IHPSG13_1P_1024x32_c2_bm_bist
 export MACRO_LEF = $(KIT_REF)/sg13g2_sram/lef/$(MACRO).lef
 export SLOW_LIB = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 export FAST_LIB = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+export TYP_LIB = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 export MACRO_SLOW_LIB = $(KIT_REF)/sg13g2_sram/lib/$(MACRO)_slow_1p08V_125C.lib
 export MACRO_FAST_LIB = $(KIT_REF)/sg13g2_sram/lib/$(MACRO)_fast_1p32V_m55C.lib
+export MACRO_TYP_LIB = $(KIT_REF)/sg13g2_sram/lib/$(MACRO)_typ_1p20V_25C.lib
+export RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 export RC_FILE = $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 export SIGNOFF_SDC_DIR = /opt/signoff
 
@@ -81,3 +84,50 @@ export SCAN_ENABLE = scan_en
 export PORT_BUFFER = sg13g2_buf_2
 export REPAIR_MAX_SLEW = 0.45
 export SYNC_FIRST_STAGES = *.meta *.meta$$*
+
+# spares: groups on a grid over the rows, each within reach of every cell
+export SPARE_GROUP = sg13g2_inv_1:3 sg13g2_inv_4:1 sg13g2_buf_2:2 sg13g2_buf_4:1 sg13g2_nand2_1:3 sg13g2_nand3_1:1 \
+	sg13g2_nor2_1:3 sg13g2_a21oi_1:2 sg13g2_o21ai_1:2 sg13g2_mux2_1:2
+export SPARE_TIE = sg13g2_tielo
+export SPARE_TIE_FANOUT = 8
+export SPARE_PITCH = 280 240
+export SPARE_REACH = 200
+export SPARE_SHARE = 0.01
+
+# clock tree: a spine along the channel, trees below its taps, macros ahead
+export CTS_CLOCK = clk
+export CTS_BUS_CLOCK = pclk
+export CTS_SPINE_CELL = sg13g2_buf_16
+export CTS_SPINE_STEP = 450
+export CTS_SPINE_LEVELS = 4
+export CTS_MACRO_CELL = sg13g2_buf_8
+export CTS_MACRO_LEVEL = 3
+export CTS_MACRO_LEAD = 0.7
+export CTS_LEAF_SIZE = 8
+export CTS_BUFFERS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export CTS_PAD_CELL = sg13g2_buf_4
+export CTS_PAD_DELAY = 0.15
+export CTS_PAD_ROUNDS = 8
+
+# repair after the tree, at the slow and fast corners
+export REPAIR_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp sg13g2_fill_* \
+	sg13g2_decap_* sg13g2_dlh* sg13g2_dll* sg13g2_dfrbp* sg13g2_sdfbbp_1
+export HOLD_SLACK_MARGIN = 0.1
+export SETUP_SLACK_MARGIN = 0.3
+
+# global route
+export MIN_CLOCK_LAYER = Metal3
+export LAYER_ADJUSTMENTS = Metal2=0.65 Metal3=0.5 Metal4=0.15 Metal5=0.15 TopMetal1=0.15
+export ANTENNA_CELL = sg13g2_antennanp
+export ANTENNA_MARGIN = 10
+
+# decap, fill and the final layout; the kit gives no decap capacitance, so
+# it is taken from the gate area of each cell (pF, and pF in total)
+export DECAP_CELLS = sg13g2_decap_8 0.024 sg13g2_decap_4 0.012
+export DECAP_TARGET = 500
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+export GDS_CELLS = $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT_REF)/sg13g2_sram/gds/$(MACRO).gds
+export LAYOUT_TECH = $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt
+
+# clock reports and hand-off views, each corner in a session of its own
+export CORNERS = slow typ fast

@@ -1,0 +1,89 @@
+SPARES_DEF ?= 3_5_spares.def
+
+.PHONY: spares cts global-route route final views check-spares check-spares-bad clock-report route-image
+
+spares: $(RESULTS)/3_5_spares.odb check-spares
+
+$(RESULTS)/3_5_spares.odb: $(RESULTS)/3_4_detail_place.odb flow/spares.tcl flow/regions.tcl
+	$(call layout_stage,$<,$@,spares)
+
+# the spine, the trees below its taps and the macro branches, then repair with the tree built
+cts: $(RESULTS)/4_2_cts_repair.odb clock-report
+
+$(RESULTS)/4_1_cts.odb: $(RESULTS)/3_5_spares.odb flow/cts.tcl flow/clock_arrivals.tcl
+	$(call layout_stage,$<,$@,cts)
+
+$(RESULTS)/4_2_cts_repair.odb: $(RESULTS)/4_1_cts.odb flow/cts_repair.tcl flow/open_corners.tcl
+	$(call layout_stage,$<,$@,cts_repair)
+
+global-route: $(RESULTS)/5_1_global_route.odb
+
+$(RESULTS)/5_1_global_route.odb: $(RESULTS)/4_2_cts_repair.odb flow/global_route.tcl flow/open_corners.tcl
+	$(call layout_stage,$<,$@,global_route)
+
+route: $(RESULTS)/5_3_detail_route.odb
+
+$(RESULTS)/5_2_decap.odb: $(RESULTS)/5_1_global_route.odb flow/decap.tcl
+	$(call layout_stage,$<,$@,decap)
+
+$(RESULTS)/5_3_detail_route.odb: $(RESULTS)/5_2_decap.odb flow/detail_route.tcl flow/open_corners.tcl
+	$(call layout_stage,$<,$@,detail_route)
+
+$(RESULTS)/6_1_fill.odb: $(RESULTS)/5_3_detail_route.odb flow/fill.tcl
+	$(call layout_stage,$<,$@,fill)
+
+# the final DEF, the GDS with the cells and macros merged in, and density fill
+final: $(RESULTS)/final.gds
+
+$(RESULTS)/final.def: $(RESULTS)/6_1_fill.odb
+	cp $(RESULTS)/6_1_fill.def $@
+
+$(RESULTS)/final.gds: $(RESULTS)/final.def scripts/stream_gds.py scripts/density_fill.py
+	@start=$$(date +%s); \
+	$(PYTHON_EXE) scripts/stream_gds.py --def $< --out $(RESULTS)/merged.gds > $(LOGS)/stream_gds.log 2>&1 \
+	    || { tail -n 20 $(LOGS)/stream_gds.log; exit 1; }; \
+	$(PYTHON_EXE) scripts/density_fill.py --gds $(RESULTS)/merged.gds --out $@ > $(LOGS)/density_fill.log 2>&1 \
+	    || { tail -n 20 $(LOGS)/density_fill.log; exit 1; }; \
+	echo "gds $$(( $$(date +%s) - start )) s" | tee -a $(LOGS)/runtime.txt
+
+# hand-off views: netlist, SDC, SPEF and Liberty for each corner, LEF abstract
+views: $(RESULTS)/final.gds
+	@for corner in $(CORNERS); do \
+	    CORNER=$$corner STAGE_IN=$(RESULTS)/6_1_fill.odb $(PNR) flow/views.tcl > $(LOGS)/views_$$corner.log 2>&1 \
+	        || { tail -n 30 $(LOGS)/views_$$corner.log; exit 1; }; \
+	done
+	@ls -l $(RESULTS)/views
+
+check-spares: $(RESULTS)/3_5_spares.odb
+	@DESIGN_DEF=$(RESULTS)/$(SPARES_DEF) DESIGN_EDIT= \
+	    $(OPENROAD) -no_init -no_splash -exit scripts/check_spares.tcl > $(LOGS)/check_spares.log 2>&1; \
+	    status=$$?; grep "^check\|^spares" $(LOGS)/check_spares.log; exit $$status
+
+# the check must fail on the spares kept as a bad case
+check-spares-bad: $(RESULTS)/3_5_spares.odb
+	@DESIGN_DEF=$(RESULTS)/3_5_spares.def DESIGN_EDIT=tests/cases/spares_bad.tcl \
+	    $(OPENROAD) -no_init -no_splash -exit scripts/check_spares.tcl > $(LOGS)/check_spares_bad.log 2>&1; \
+	    status=$$?; grep "^check" $(LOGS)/check_spares_bad.log; \
+	    if [ $$status -eq 0 ]; then echo "check-spares-bad: the check passed a bad placement"; exit 1; fi; \
+	    grep -q "^check spares: [0-9]* failures" $(LOGS)/check_spares_bad.log \
+	        || { echo "check-spares-bad: the check stopped before its verdict"; exit 1; }; \
+	    echo "check-spares-bad: the check failed, as it must"
+
+# skew, insertion and the macros' lead, a corner at a time
+CLOCK_STAGE ?= 4_2_cts_repair
+clock-report: $(RESULTS)/$(CLOCK_STAGE).odb flow/clock_report.tcl
+	@for corner in $(CORNERS); do \
+	    CORNER=$$corner STAGE_IN=$< $(PNR) flow/clock_report.tcl > $(LOGS)/clock_report_$$corner.log 2>&1 \
+	        || { tail -n 30 $(LOGS)/clock_report_$$corner.log; exit 1; }; \
+	done
+	@cat $(foreach corner,$(CORNERS),$(REPORTS)/clocks_$(CLOCK_STAGE)_$(corner).txt) | grep "^clock"
+
+# the routed layout, and the wire demand of the global route's placement
+route-image: $(RESULTS)/5_3_detail_route.odb
+	@RESULTS=$(RESULTS) IMAGE_DEF=$(RESULTS)/5_3_detail_route.def QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -no_init -no_splash -exit scripts/layout_image.tcl > $(LOGS)/route_image.log 2>&1 \
+	    || { tail -n 20 $(LOGS)/route_image.log; exit 1; }
+	@IMAGE_DEF=$(RESULTS)/5_1_global_route.def QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -no_init -no_splash -exit scripts/congestion_image.tcl > $(LOGS)/congestion_image.log 2>&1 \
+	    || { tail -n 20 $(LOGS)/congestion_image.log; exit 1; }
+	@echo "image: $(RESULTS)/5_3_detail_route.png $(RESULTS)/5_1_global_route_congestion.png"

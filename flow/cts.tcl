@@ -1,0 +1,250 @@
+source flow/open_stage.tcl
+source flow/regions.tcl
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set unit [$block getDefUnits]
+set core [$block getCoreArea]
+set regions [floorplan_regions $block $::env(MACRO_HALO)]
+lassign [dict get $regions channel_west] - channel_y1 - channel_y2
+set spine_y [expr {($channel_y1 + $channel_y2) / 2}]
+set spine_master [$db findMaster $::env(CTS_SPINE_CELL)]
+set macro_master [$db findMaster $::env(CTS_MACRO_CELL)]
+set step [expr {$::env(CTS_SPINE_STEP) * $unit}]
+set spine_cells {}
+
+proc buffer_at {master name x y input} {
+    set inst [odb::dbInst_create [ord::get_db_block] $master $name]
+    $inst setLocation [expr {round($x - [$master getWidth] / 2)}] [expr {round($y)}]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $input
+    set output [odb::dbNet_create [ord::get_db_block] "${name}_net"]
+    [$inst findITerm X] connect $output
+    $output setSigType CLOCK
+    lappend ::spine_cells $inst
+    return $output
+}
+
+# a straight run of buffers from x1 to x2, none further apart than a step;
+# both halves of a branch get the same run, so the taps stay balanced
+proc spine_run {name x1 x2 y input} {
+    set pieces [expr {max(1, int(ceil(abs($x2 - $x1) / $::step)))}]
+    set net $input
+    for {set piece 1} {$piece <= $pieces} {incr piece} {
+        set x [expr {$x1 + ($x2 - $x1) * double($piece) / $pieces}]
+        set net [buffer_at $::spine_master "${name}_$piece" $x $y $net]
+    }
+    return $net
+}
+
+# loads of the clock port, taken off before the spine goes in
+set clock_port [$block findBTerm $::env(CTS_CLOCK)]
+set clock_net [$clock_port getNet]
+set loads [lmap iterm [$clock_net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set iterm
+}]
+foreach iterm $loads {
+    $iterm disconnect
+}
+
+# root at the port, a feed along the channel to the middle of the core
+lassign [$clock_port getFirstPinLocation] found port_x port_y
+set middle [expr {([$core xMin] + [$core xMax]) / 2.0}]
+set root [buffer_at $spine_master spine_root [expr {[$core xMin] + [$spine_master getWidth]}] $port_y $clock_net]
+set net [spine_run spine_feed [expr {[$core xMin] + [$spine_master getWidth]}] $middle $spine_y $root]
+
+# binary branches from the middle, each level halving the reach
+set levels $::env(CTS_SPINE_LEVELS)
+set nodes [dict create 0 [list [list $middle $net]]]
+set half [expr {[$core dx] / 2.0}]
+for {set level 1} {$level <= $levels} {incr level} {
+    set half [expr {$half / 2.0}]
+    set children {}
+    set index 0
+    foreach node [dict get $nodes [expr {$level - 1}]] {
+        lassign $node x input
+        foreach side {-1 1} {
+            set child_x [expr {$x + $side * $half}]
+            set child [spine_run "spine_${level}_$index" $x $child_x $spine_y $input]
+            lappend children [list $child_x $child]
+            incr index
+        }
+    }
+    dict set nodes $level [lsort -real -index 0 $children]
+}
+set taps [dict get $nodes $levels]
+set tap_width [expr {double([$core dx]) / [llength $taps]}]
+puts "spine: [llength $spine_cells] buffers, [llength $taps] taps [format %.0f [expr {$tap_width / $unit}]] um apart"
+
+# the macros get their own buffer at the pin edge, fed from an earlier level
+# of the spine, so that their clock comes ahead of the registers around them
+set macro_nodes [dict get $nodes $::env(CTS_MACRO_LEVEL)]
+set macro_drivers {}
+set register_loads {}
+foreach iterm $loads {
+    if {![[[$iterm getInst] getMaster] isBlock]} {
+        lappend register_loads $iterm
+        continue
+    }
+    dict lappend macro_pins [$iterm getInst] $iterm
+}
+set halo [expr {$::env(MACRO_HALO) * $unit}]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+dict for {macro pins} $macro_pins {
+    set pin_x 0.0
+    foreach iterm $pins {
+        set pin_x [expr {$pin_x + [[$iterm getBBox] xCenter]}]
+    }
+    set pin_x [expr {$pin_x / [llength $pins]}]
+    set box [$macro getBBox]
+    if {[$box yMin] > $spine_y} {
+        set y [expr {[$box yMin] - $halo - 2 * $row_height}]
+    } else {
+        set y [expr {[$box yMax] + $halo + $row_height}]
+    }
+    set nearest [lindex [lsort -real -index 0 [lmap node $macro_nodes {
+        list [expr {abs([lindex $node 0] - $pin_x)}] [lindex $node 1]
+    }]] 0 1]
+    set name "clock_macro_[llength $macro_drivers]"
+    set net [buffer_at $macro_master $name $pin_x $y $nearest]
+    foreach iterm $pins {
+        $iterm connect $net
+    }
+    lappend macro_drivers $name
+}
+puts "spine: [llength $macro_drivers] macro buffers on level $::env(CTS_MACRO_LEVEL)"
+
+# registers and clock gates join the tap over them
+set tap_nets [lmap tap $taps {lindex $tap 1}]
+foreach iterm $register_loads {
+    set x [[$iterm getBBox] xCenter]
+    set index [expr {int(($x - [$core xMin]) / $tap_width)}]
+    set index [expr {min(max($index, 0), [llength $taps] - 1)}]
+    $iterm connect [lindex $tap_nets $index]
+}
+set gated_nets {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::env(CLOCK_GATE_CELL)} continue
+    if {[[$inst findITerm CLK] getNet] ni $tap_nets} continue
+    lappend gated_nets [[$inst findITerm GCLK] getNet]
+}
+puts "spine: [llength $register_loads] registers and clock gates on the taps, [llength $gated_nets] gated clocks"
+
+# the spine is legalized and kept, then the tree is built below the taps,
+# behind the gates and on the bus clock
+detailed_placement
+foreach inst $spine_cells {
+    $inst setPlacementStatus FIRM
+    $inst setDoNotTouch 1
+}
+clock_tree_synthesis -clk_nets [lmap net $gated_nets {$net getName}] \
+    -sink_clustering_size $::env(CTS_LEAF_SIZE) -buf_list $::env(CTS_BUFFERS) -apply_ndr none
+set tree_nets [concat $tap_nets [list [[$block findBTerm $::env(CTS_BUS_CLOCK)] getNet]]]
+clock_tree_synthesis -clk_nets [lmap net $tree_nets {$net getName}] \
+    -sink_clustering_size $::env(CTS_LEAF_SIZE) -buf_list $::env(CTS_BUFFERS) -apply_ndr none
+set_propagated_clock [all_clocks]
+
+# balance: each tap is padded up to the latest, and each macro to the lead
+# it needs over the mean of its read and write registers
+source flow/clock_arrivals.tcl
+set pad_master $::env(CTS_PAD_CELL)
+set tap_registers [lmap net $tap_nets {registers_below $net}]
+set macro_registers [dict create]
+set macro_buffers [dict create]
+dict for {macro pins} $macro_pins {
+    set cell [get_cells [$macro getName]]
+    dict set macro_registers $macro [concat [macro_read_registers $cell] [macro_write_registers $cell]]
+}
+foreach name $macro_drivers {
+    set inst [$block findInst $name]
+    set load [lindex [lmap iterm [[[$inst findITerm X] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set iterm
+    }] 0]
+    dict set macro_buffers [$load getInst] $inst
+}
+proc pad {inst count name} {
+    set box [$inst getBBox]
+    set location [list [expr {double([$box xMin]) / $::unit}] [expr {double([$box yMin]) / $::unit}]]
+    for {set index 0} {$index < $count} {incr index} {
+        insert_buffer -buffer_cell $::pad_master -load_pins [list "[$inst getName]/A"] -location $location \
+            -buffer_name "${name}_pad" -net_name "${name}_pad_net"
+    }
+}
+foreach inst $spine_cells {
+    $inst setDoNotTouch 0
+}
+# a tap that feeds more than the fanout limit drives its loads through a row
+# of equal buffers, so that none of them is a stage behind the others; the
+# padding below then counts them
+set split 0
+foreach net $tap_nets {
+    set loads [lmap iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set iterm
+    }]
+    if {[llength $loads] <= $::env(CTS_LEAF_SIZE)} continue
+    set loads [lsort -real -index 1 [lmap iterm $loads {list $iterm [[$iterm getBBox] xCenter]}]]
+    set groups [expr {int(ceil([llength $loads] / double($::env(CTS_LEAF_SIZE))))}]
+    for {set group 0} {$group < $groups} {incr group} {
+        set members [lrange $loads [expr {$group * [llength $loads] / $groups}] [expr {($group + 1) * [llength $loads] / $groups - 1}]]
+        set pins [lmap entry $members {
+            set iterm [lindex $entry 0]
+            get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }]
+        insert_buffer -buffer_cell $pad_master -load_pins $pins -buffer_name tap_split -net_name tap_split_net
+        incr split
+    }
+}
+
+set pads 0
+for {set round 1} {$round <= $::env(CTS_PAD_ROUNDS)} {incr round} {
+    estimate_parasitics -placement
+    set arrivals [lmap pins $tap_registers {mean_arrival $pins}]
+    if {$round == 1} {
+        set target [tcl::mathfunc::max {*}[lmap value $arrivals {expr {$value eq "" ? 0 : $value}}]]
+    }
+    set added 0
+    foreach net $tap_nets arrival $arrivals {
+        if {$arrival eq ""} continue
+        set count [expr {int(($target - $arrival) / $::env(CTS_PAD_DELAY) + 0.5)}]
+        if {$count > 0} {
+            set driver [lindex [lmap iterm [$net getITerms] {
+                if {![$iterm isOutputSignal]} continue
+                $iterm getInst
+            }] 0]
+            set box [$driver getBBox]
+            set location [list [expr {double([$box xMin]) / $unit}] [expr {double([$box yMin]) / $unit}]]
+            for {set index 0} {$index < min($count, 4)} {incr index} {
+                insert_buffer -buffer_cell $pad_master -net [$net getName] -location $location \
+                    -buffer_name tap_pad -net_name tap_pad_net
+            }
+            incr added
+        }
+    }
+    dict for {macro registers} $macro_registers {
+        set buffer [dict get $macro_buffers $macro]
+        set arrival [mean_arrival [macro_clock_pins [get_cells [$macro getName]]]]
+        set wanted [expr {[mean_arrival $registers] - $::env(CTS_MACRO_LEAD)}]
+        set count [expr {int(($wanted - $arrival) / $::env(CTS_PAD_DELAY) + 0.5)}]
+        if {$count > 0} {
+            pad $buffer [expr {min($count, 4)}] macro_clock
+            incr added
+        }
+    }
+    puts [format "spine: round %d, latest tap %.3f ns, %d branches padded" $round $target $added]
+    puts "spine: tap arrivals [lmap value $arrivals {expr {$value eq "" ? "-" : [format %.2f $value]}}]"
+    incr pads $added
+    if {!$added} break
+}
+
+puts "spine: $pads paddings, $split buffers under taps over the fanout limit"
+foreach inst $spine_cells {
+    $inst setDoNotTouch 1
+}
+detailed_placement
+global_connect
+check_placement -verbose
+
+source flow/save_stage.tcl

@@ -1,0 +1,204 @@
+source flow/regions.tcl
+
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+read_lef $::env(MACRO_LEF)
+read_def $::env(DESIGN_DEF)
+if {[info exists ::env(DESIGN_EDIT)] && $::env(DESIGN_EDIT) ne ""} {
+    source $::env(DESIGN_EDIT)
+}
+
+set block [ord::get_db_block]
+set unit [$block getDefUnits]
+set failures 0
+proc fail {item text} {
+    puts "check $item: FAIL $text"
+    incr ::failures
+}
+proc pass {item text} {
+    puts "check $item: pass $text"
+}
+proc um {value} {
+    return [expr {double($value) / [[ord::get_db_block] getDefUnits]}]
+}
+
+# fill, decap and antenna cells are no logic
+proc is_logic {master} {
+    set name [$master getName]
+    return [expr {![$master isBlock] && ![string match sg13g2_fill_* $name]
+                  && ![string match sg13g2_decap_* $name] && $name ne "sg13g2_antennanp"}]
+}
+
+# spare cells by group, from their names
+set groups [dict create]
+set ties [dict create]
+set cells 0
+set others {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![is_logic $master]} continue
+    incr cells
+    set name [$inst getName]
+    if {[regexp {^spare_([0-9]+)_tie_[0-9]+$} $name - group]} {
+        dict lappend ties $group $inst
+    } elseif {[regexp {^spare_([0-9]+)_[0-9]+$} $name - group]} {
+        dict lappend groups $group $inst
+    } else {
+        lappend others $inst
+    }
+}
+if {[dict size $groups] == 0} {
+    fail groups "no spare groups"
+}
+
+# each group: tied gates and no flops, packed together
+set tie_name $::env(SPARE_TIE)
+set wanted 0
+foreach entry $::env(SPARE_GROUP) {
+    incr wanted [lindex [split $entry :] 1]
+}
+set group_failures $failures
+set centres [dict create]
+set spare_gates 0
+dict for {group members} $groups {
+    set x1 1e30
+    set y1 1e30
+    set x2 -1e30
+    set y2 -1e30
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach inst $members {
+        set master [$inst getMaster]
+        if {[$master isSequential]} {
+            fail groups "spare_$group holds the flop [$inst getName]"
+        }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] ne "SIGNAL"} continue
+            set net [$iterm getNet]
+            if {[$iterm isOutputSignal]} {
+                if {$net ne "NULL" && [llength [$net getITerms]] > 1} {
+                    fail groups "[$inst getName] drives [$net getName]"
+                }
+                continue
+            }
+            set driver ""
+            if {$net ne "NULL"} {
+                foreach other [$net getITerms] {
+                    if {[$other isOutputSignal]} {
+                        set driver [[$other getInst] getMaster]
+                    }
+                }
+            }
+            if {$driver eq "" || [$driver getName] ne $tie_name} {
+                fail groups "[$inst getName]/[[$iterm getMTerm] getName] is not tied by $tie_name"
+            }
+        }
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+        set x1 [expr {min($x1, $x)}]
+        set y1 [expr {min($y1, $y)}]
+        set x2 [expr {max($x2, $x)}]
+        set y2 [expr {max($y2, $y)}]
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr spare_gates
+    }
+    if {[llength $members] != $wanted} {
+        fail groups "spare_$group has [llength $members] gates, not $wanted"
+    }
+    if {[um [expr {max($x2 - $x1, $y2 - $y1)}]] > 100.0} {
+        fail groups [format "spare_%s spreads over %.0f by %.0f um" $group [um [expr {$x2 - $x1}]] [um [expr {$y2 - $y1}]]]
+    }
+    dict set centres $group [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+}
+dict for {group members} $ties {
+    foreach inst $members {
+        set net [[lindex [lmap iterm [$inst getITerms] {
+            if {[$iterm getSigType] ne "SIGNAL"} continue
+            set iterm
+        }] 0] getNet]
+        set loads [expr {$net eq "NULL" ? 0 : [llength [$net getITerms]] - 1}]
+        if {$loads > $::env(SPARE_TIE_FANOUT)} {
+            fail groups "[$inst getName] ties $loads inputs, over $::env(SPARE_TIE_FANOUT)"
+        }
+    }
+}
+if {$failures == $group_failures} {
+    pass groups "[dict size $groups] groups of $wanted gates, every input tied, no flops, outputs open"
+}
+
+# at least the planned share of the cells
+set share [expr {double($spare_gates) / $cells}]
+if {$share < $::env(SPARE_SHARE)} {
+    fail share [format "%d spare gates are %.2f%% of %d cells, under %.2f%%" $spare_gates [expr {100 * $share}] $cells [expr {100 * $::env(SPARE_SHARE)}]]
+} else {
+    pass share [format "%d spare gates are %.2f%% of %d cells" $spare_gates [expr {100 * $share}] $cells]
+}
+
+# every region holds a group, and every cell lies within reach of one
+set regions [floorplan_regions $block $::env(MACRO_HALO)]
+proc region_of {regions x y} {
+    dict for {name edges} $regions {
+        lassign $edges x1 y1 x2 y2
+        if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} {
+            return $name
+        }
+    }
+    return outside
+}
+set reach [expr {$::env(SPARE_REACH) * $unit}]
+set region_groups [dict create]
+dict for {name edges} $regions {
+    dict set region_groups $name 0
+}
+dict for {group centre} $centres {
+    dict incr region_groups [region_of $regions {*}$centre]
+}
+set worst [dict create]
+set far 0
+foreach inst $others {
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    set nearest 1e30
+    dict for {group centre} $centres {
+        set distance [expr {hypot([lindex $centre 0] - $x, [lindex $centre 1] - $y)}]
+        if {$distance < $nearest} {
+            set nearest $distance
+        }
+    }
+    set region [region_of $regions $x $y]
+    if {![dict exists $worst $region] || [lindex [dict get $worst $region] 0] < $nearest} {
+        dict set worst $region [list $nearest [$inst getName]]
+    }
+    if {$nearest > $reach} {
+        incr far
+    }
+}
+set reach_failures $failures
+foreach region [lsort [dict keys $worst]] {
+    lassign [dict get $worst $region] distance name
+    set count [expr {[dict exists $region_groups $region] ? [dict get $region_groups $region] : 0}]
+    puts [format "spares: %-16s %3d groups, farthest cell %6.1f um (%s)" $region $count [um $distance] $name]
+    if {$distance > $reach} {
+        fail reach [format "%s lies %.1f um from the nearest group, over %.0f um" $name [um $distance] $::env(SPARE_REACH)]
+    }
+}
+dict for {region count} $region_groups {
+    if {$count == 0} {
+        fail regions "$region holds no spare group"
+    }
+}
+if {$far} {
+    fail reach "$far cells lie over $::env(SPARE_REACH) um from every group"
+}
+if {$failures == $reach_failures} {
+    pass reach "every region holds a group, and every cell lies within $::env(SPARE_REACH) um of one"
+}
+
+if {$failures} {
+    puts "check spares: $failures failures"
+    exit 1
+}
+puts "check spares: all passed"
