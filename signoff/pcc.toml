@@ -33,6 +33,9 @@ mode = "func"
 workload = "test=workload"
 from_ns = "b2b_start_ns"
 to_ns = "b2b_end_ns"
+# the chip's TopMetal2 taps land at mid-height on the five TopMetal1 straps of each rail
+sources.VDD = [["TopMetal1", 647.22, 544.32], ["TopMetal1", 1496.74, 544.32], ["TopMetal1", 2346.26, 544.32], ["TopMetal1", 3195.78, 544.32], ["TopMetal1", 4045.30, 544.32]]
+sources.VSS = [["TopMetal1", 222.46, 544.32], ["TopMetal1", 1071.98, 544.32], ["TopMetal1", 1921.50, 544.32], ["TopMetal1", 2771.02, 544.32], ["TopMetal1", 3620.54, 544.32]]
 
 # the locked budgets name no test ports, and no functional port in shift mode
 [[timing.port]]
