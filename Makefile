@@ -1,6 +1,6 @@
 include tools/tools.mk
 include flow/settings.mk
--include flow/backend.mk
+include flow/backend.mk
 
 SHELL := /bin/bash
 OPENROAD ?= openroad
@@ -21,7 +21,7 @@ define layout_stage
 endef
 
 .PHONY: synth floorplan place ci-flow ci-flow-bad flow-checks cells report-regions check-floorplan check-floorplan-bad image timing versions \
-	ci ci-function ci-early equiv equiv-bad scan-sim scan-sim-bad xsim xsim-bad
+	ci ci-function ci-early equiv equiv-bad scan-sim scan-sim-bad xsim xsim-bad handoff signoff
 
 synth: $(SYNTH_NETLIST)
 
@@ -204,6 +204,19 @@ xsim-bad: $(RESULTS)/sim/unreset_control.v
 	    grep -q "^xsim: res_tvalid unknown" $(LOGS)/reset_x_tb_unreset_control.log \
 	        || { echo "xsim-bad: the simulation missed the unreset res_tvalid"; exit 1; }; \
 	    echo "xsim-bad: the simulation failed, as it must"
+
+# hand-off views and the whole sign-off, with the project's own checks on the final layout
+handoff: final views
+
+SIGNOFF_OWN := check-floorplan check-spares clock-report scan-sim xsim
+
+signoff: handoff
+	@status=0; \
+	signoff run signoff/pcc.toml -j $(CI_CORES) --out $(SIGNOFF_OUT)/pcc || status=1; \
+	for step in $(SIGNOFF_OWN); do \
+	    $(MAKE) --no-print-directory $$step SIM_DB=$(RESULTS)/6_1_fill.odb SPARES_DEF=final.def \
+	        CLOCK_STAGE=6_1_fill || { echo "signoff: $$step FAILED"; status=1; }; \
+	done; exit $$status
 
 versions:
 	@$(SYNTH_VERSION)

@@ -23,31 +23,31 @@ First review of the plan
      - serious
      - issue decided once per sample at the local read, with an output buffer
        entry reserved; the composite read follows at a fixed delay
-     - RUN_BACKPRESSURE
+     - test=backpressure
    * - a soft frame held back by the pass guard runs against the next frame
        after the swap
      - serious
      - tag compared when the pass starts; a soft frame waiting at the swap is
        dropped and counted
-     - RUN_SOFT
+     - test=soft
    * - a frequency offset or shift written mid-frame mixes two signals in the
        normal equations or gives one residual frame two scalings
      - serious
      - frame parameters are written to shadow registers and copied at the swap
-     - RUN_PARAMS
+     - test=params
    * - rst_n pulsing during an APB write lets the write take effect while the
        master sees PSLVERR
      - serious
      - the clk reset reaches the pclk side through an asynchronously set
        synchronizer; the clk side serves no request after its reset until it
        has seen the request low
-     - RUN_RESET
+     - test=reset_clk, test=reset_apb
    * - a reset or BIST in mid-frame leaves composite and local samples paired
        wrongly for good, and BIST can cut a residual transfer
      - serious
      - inputs discard up to their next tlast after a reset, a BIST run or a
        framing error; BIST waits for the pass and the residual frame to end
-     - RUN_RESET, RUN_BIST
+     - test=reset_clk, test=reset_apb, test=bist
    * - a pass of 29,000 cycles meets the 30,000-cycle bound and still gives
        only two passes a frame
      - serious
@@ -58,35 +58,36 @@ First review of the plan
      - serious
      - macro clock pins taken about 0.7 ns ahead of the surrounding registers,
        hold repair for the rest
-     - not yet run: clock tree stage
+     - clock report (macros lead their registers by 0.63 to 0.76 ns at the
+       slow corner); sign-off hold slack at every corner
    * - the central channel would hold most of the logic at about 69%
      - serious
      - south row keeps macros at the ends only; per-region density budgets
        of at most 60% at the start
-     - placement run, per-region utilization report
+     - ``runs/first_placement.rst``, per-region utilization report
    * - scan_en held by case analysis is never timed along 3.7 mm
      - serious
      - scan_en is a timed input in shift mode
-     - shift-mode timing (constraints/shift.sdc)
+     - sign-off setup and hold in shift mode
    * - the cell budget left out the cost of adders without a full-adder cell
      - serious
      - budget revised; LANES set from the first synthesis
-     - first synthesis, cells by unit
+     - ``runs/first_synthesis.rst``
    * - a full-scale frame overflows a 40-bit accumulator
      - minor
      - 41-bit accumulators
-     - RUN_FULLSCALE
+     - test=edges (full-scale frames)
    * - a fourth re-estimation pass would be numbered like pass 0
      - minor
      - at most three re-estimation passes; later soft frames dropped and
        counted
-     - RUN_SOFT
+     - test=soft
    * - the replica loses the taps that reach the neighbouring frames at the
        frame edges
      - minor
      - previous frame's last two and next frame's first two local samples are
        used
-     - RUN_EDGES
+     - test=edges
    * - BIST draws about twice the workload's power
      - minor
      - grid sized for it; drop in a BIST run reported by the project's own
@@ -95,7 +96,7 @@ First review of the plan
    * - a standard cell in a south end region lies 346 um from a spare group
      - minor
      - spare groups in every region
-     - not yet run: spare cells
+     - ``make check-spares`` on the final layout (at most 170 um)
 
 Second review of the plan
 -------------------------
@@ -114,7 +115,7 @@ Second review of the plan
      - serious
      - a frame number on comp_tuser and loc_tuser; buffers swap only on equal
        numbers and the older frame is dropped
-     - RUN_PAIRING
+     - test=reset_clk, test=bist, test=framing
    * - IR drop taken at the workload's average power, which includes decoder
        turnaround gaps, understates back-to-back passes by about 19%
      - serious
@@ -126,13 +127,13 @@ Second review of the plan
      - serious
      - request address, data and direction registers are not reset by presetn
        and load only when a request starts
-     - RUN_RESET
+     - test=reset_clk, test=reset_apb
    * - the asynchronously set clk-reset flag reaches the PREADY and PSLVERR
        registers at different pclk edges
      - serious
      - two further pclk flip-flops not reset by rst_n follow the flag's
        synchronizer; minimum rst_n width stated
-     - RUN_RESET
+     - test=reset_clk, test=reset_apb
 
 Review of the revised plan
 --------------------------
@@ -150,7 +151,7 @@ Review of the revised plan
      - serious
      - a carrier whose shifted diagonal is below 2^10 is inactive for that
        solve
-     - RUN_FLOOR
+     - test=floor
    * - a 30,000-cycle pass cannot give three passes: 12,288 + 3 x (2,048 +
        30,000) exceeds 102,400
      - serious
@@ -162,28 +163,28 @@ Review of the revised plan
      - serious
      - a soft buffer stays busy until the last correlation sweep of its pass;
        soft_tready is low with both busy
-     - RUN_SOFT
+     - test=soft
    * - an APB access in the first pclk cycle after rst_n is released cannot
        be served as the interface said
      - serious
      - the response window of four pclk edges is stated; either answer is
        allowed there, and PSLVERR means no effect
-     - RUN_RESET
+     - test=reset_clk, test=reset_apb
    * - a PASS_GUARD of 512 samples lets a 29,000-cycle pass start 12,800
        cycles before the frame completes
      - minor
      - PASS_GUARD resets to 1,200 samples (30,000 cycles at 2 Mbaud)
-     - RUN_PARAMS
+     - test=params
    * - BIST pending when a matching frame pair completes has three possible
        outcomes
      - minor
      - while BIST is pending no swap and no pass starts; BIST clears the
        frame state
-     - RUN_BIST
+     - test=bist
    * - apb_paddr[1:0] ignored in one place and decoded in another
      - minor
      - ignored
-     - RUN_REGS
+     - test=framing
    * - a soft frame that waits for a pass counts its wait in the pass time
      - minor
      - pass time counted from the pass start
@@ -191,9 +192,9 @@ Review of the revised plan
    * - BIST inject macro 14 and 15, and status while pending, undefined
      - minor
      - 14 and 15 inject nowhere; busy from the start write until done
-     - RUN_BIST
+     - test=bist
    * - CNT_STALL counts twice for one swap when a dropped frame is replaced
        during a pass
      - minor
      - counted once per matching pair
-     - RUN_PAIRING
+     - test=reset_clk, test=bist, test=framing
