@@ -109,7 +109,9 @@ def pieces_in(room, tile, space, unit):
     half = int(round(PIECE_WIDTH / 2 / unit))
     pieces = (room - cuts).merged()
     pieces = (pieces.sized(-half).sized(half) & pieces).merged()
-    return pieces.with_area(int(PIECE_AREA / unit / unit), None, False)
+    pieces = pieces.with_area(int(PIECE_AREA / unit / unit), None, False)
+    # a piece around a drawn shape has a hole; its hull alone would cover the shape
+    return db.Region([polygon for polygon in pieces.each() if polygon.holes() == 0])
 
 
 def main():
