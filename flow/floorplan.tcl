@@ -68,6 +68,12 @@ if {$core_width < $min_width} {
 set core_height [expr {max($core_height, $min_height)}]
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+
+# the outline frozen with the RTL replaces the estimate
+if {$::env(FROZEN_CORE) ne ""} {
+    lassign $::env(FROZEN_CORE) core_width core_height
+    puts "floorplan: outline frozen at RTL freeze, estimate set aside"
+}
 set margin_x [expr {ceil($::env(CORE_MARGIN) / $site_width) * $site_width}]
 set margin_y [expr {ceil($::env(CORE_MARGIN) / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]

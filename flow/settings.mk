@@ -35,6 +35,8 @@ export JUDGE_MODES = func bist
 
 # floorplan: the core is sized from the netlist at this utilization
 export CORE_UTILIZATION = 0.52
+# core width and height in um, fixed at RTL freeze; empty sizes the core from the netlist
+export FROZEN_CORE = 4262.40 1050.84
 export ASPECT_RATIO = 4.0
 export BUFFER_ALLOWANCE = 0.10
 export SPARE_ALLOWANCE = 0.01

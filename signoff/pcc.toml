@@ -34,8 +34,8 @@ workload = "test=workload"
 from_ns = "b2b_start_ns"
 to_ns = "b2b_end_ns"
 # the chip's TopMetal2 taps land at mid-height on the five TopMetal1 straps of each rail
-sources.VDD = [["TopMetal1", 647.22, 544.32], ["TopMetal1", 1496.74, 544.32], ["TopMetal1", 2346.26, 544.32], ["TopMetal1", 3195.78, 544.32], ["TopMetal1", 4045.30, 544.32]]
-sources.VSS = [["TopMetal1", 222.46, 544.32], ["TopMetal1", 1071.98, 544.32], ["TopMetal1", 1921.50, 544.32], ["TopMetal1", 2771.02, 544.32], ["TopMetal1", 3620.54, 544.32]]
+sources.VDD = [["TopMetal1", 647.22, 536.76], ["TopMetal1", 1496.74, 536.76], ["TopMetal1", 2346.26, 536.76], ["TopMetal1", 3195.78, 536.76], ["TopMetal1", 4045.30, 536.76]]
+sources.VSS = [["TopMetal1", 222.46, 536.76], ["TopMetal1", 1071.98, 536.76], ["TopMetal1", 1921.50, 536.76], ["TopMetal1", 2771.02, 536.76], ["TopMetal1", 3620.54, 536.76]]
 
 # the locked budgets name no test ports, and no functional port in shift mode
 [[timing.port]]
@@ -107,3 +107,50 @@ reason = "the state register takes only the six codes of its type; the default s
 module = "pcc_bist_ctrl"
 text = ["default: begin"]
 reason = "the state register takes only the six codes of its type; the default serves the two unused codes"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 32-bit words and the interface ignores the byte offset"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "the slave registers its response from the setup phase, so PREADY can rise only in the access phase and PENABLE adds nothing"
+
+# clock-domain crossings; the APB request and acknowledge are four-phase levels
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.ack", "u_apb.request"]
+reason = "request and acknowledge levels of the APB handshake, each through a two-flop pcc_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset.held", "u_apb_reset.meta"]
+modes = ["func", "bist"]
+reason = "presetn is asserted asynchronously and released through pcc_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_apb.u_clk_run.held", "u_apb.u_clk_run.meta", "u_core_reset.held", "u_core_reset.meta"]
+modes = ["func", "bist"]
+reason = "rst_n is released through pcc_reset_sync in clk and sets the pclk side's clk-reset flag asynchronously"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.response_err", "u_apb.response_data"]
+to = ["u_apb.apb_pslverr", "u_apb.apb_prdata"]
+reason = "the clk side loads the response before it raises the acknowledge, and the pclk side takes it only after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.address", "u_apb.write", "u_apb.write_data"]
+reason = "the pclk side loads the request's address, direction and data only when a request starts and holds them while the request is high; the clk side reads them after the synchronized request"
+
+[[crossing]]
+scheme = "other"
+from = ["presetn", "rst_n", "u_apb.address", "u_apb.write", "u_apb.write_data"]
+modes = ["shift"]
+reason = "in shift mode test_mode bypasses the reset synchronizers and the tester holds both resets inactive; the APB request registers only shift along chain 9"

@@ -37,8 +37,8 @@ workload = "test=bist"
 from_ns = "bist_start_ns"
 to_ns = "bist_end_ns"
 # the chip's TopMetal2 taps land at mid-height on the five TopMetal1 straps of each rail
-sources.VDD = [["TopMetal1", 647.22, 544.32], ["TopMetal1", 1496.74, 544.32], ["TopMetal1", 2346.26, 544.32], ["TopMetal1", 3195.78, 544.32], ["TopMetal1", 4045.30, 544.32]]
-sources.VSS = [["TopMetal1", 222.46, 544.32], ["TopMetal1", 1071.98, 544.32], ["TopMetal1", 1921.50, 544.32], ["TopMetal1", 2771.02, 544.32], ["TopMetal1", 3620.54, 544.32]]
+sources.VDD = [["TopMetal1", 647.22, 536.76], ["TopMetal1", 1496.74, 536.76], ["TopMetal1", 2346.26, 536.76], ["TopMetal1", 3195.78, 536.76], ["TopMetal1", 4045.30, 536.76]]
+sources.VSS = [["TopMetal1", 222.46, 536.76], ["TopMetal1", 1071.98, 536.76], ["TopMetal1", 1921.50, 536.76], ["TopMetal1", 2771.02, 536.76], ["TopMetal1", 3620.54, 536.76]]
 
 # the locked budgets name no test ports, and no functional port in shift mode
 [[timing.port]]
