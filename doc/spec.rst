@@ -734,6 +734,30 @@ area of the placed netlist, spares included and fill, decap and antenna cells
 excluded, over the core area less the macros and their halos. It starts at
 52%.
 
+The RTL is frozen, and the outline with it. The macro rows set the width: the
+north row holds eight macros of 416.64 um with 10 um halos around a port gap,
+which with the aspect ratio of 4 gives a core 4,262.40 um wide. The height
+follows from the measured area. At detailed placement the standard cells take
+1,217,990 um2 and the 1,500 spare cells 13,281 um2, so 52% needs 2,368,000
+um2 of core outside the macros and halos, which block 2,104,038 um2. The
+nearest whole number of rows gives
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size
+   * - core
+     - 4,262.40 x 1,050.84 um (278 rows)
+   * - die
+     - 4,282.56 x 1,073.52 um, 4.597 mm2
+   * - core less macros and halos
+     - 2,375,174 um2
+   * - starting utilization
+     - 51.8% with spares
+   * - channel between the macro rows
+     - 358 um inside the halos
+
 The eight composite macros sit on the north edge in R0 with their pins facing
 south, bank 0 west of a centre port gap and bank 1 east of it. The local macros
 sit at the two ends of the south edge, bank 0 west and bank 1 east, with the
