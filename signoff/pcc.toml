@@ -10,6 +10,10 @@ gds = "build/pcc/final.gds"
 [[macro]]
 name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
 
+# as at a release of over 10,000 cells; the extra rules run on one core for over an hour here
+[decks]
+extra_rules = false
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
