@@ -120,13 +120,15 @@ flow-checks:
 
 # continuous integration: every step runs, and any failure fails the whole
 CI_STEPS := ci-function ci-flow equiv ci-early check-floorplan
+# a folder of its own, so that CI never touches the layout that sign-off reads
+CI_RESULTS ?= build/ci
 CI_CORES ?= 8
 SIGNOFF_OUT ?= build/signoff
 
 ci:
 	@status=0; for step in $(CI_STEPS); do \
 	    start=$$(date +%s); \
-	    $(MAKE) --no-print-directory $$step || { echo "ci: $$step FAILED"; status=1; }; \
+	    $(MAKE) --no-print-directory $$step RESULTS=$(CI_RESULTS) || { echo "ci: $$step FAILED"; status=1; }; \
 	    echo "ci: $$step $$(( $$(date +%s) - start )) s"; \
 	done; exit $$status
 
