@@ -133,7 +133,7 @@ ci:
 	done; exit $$status
 
 ci-function:
-	signoff run signoff/pcc.toml -j $(CI_CORES) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci-function
+	signoff run signoff/pcc.toml -j $(CI_CORES) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/ci-function
 
 ci-early: $(RESULTS)/3_2_scan_stitch.odb
 	signoff run signoff/pcc.toml -j $(CI_CORES) --early $(RESULTS)/3_2_scan_stitch.def --out $(SIGNOFF_OUT)/ci-early
