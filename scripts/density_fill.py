@@ -69,7 +69,9 @@ def fill_tile(box):
         reach = tile.enlarged(int((keep + 1) / unit), int((keep + 1) / unit))
         shapes = db.Region(top.begin_shapes_rec_touching(index, reach)) if index is not None else db.Region()
         existing = (shapes & db.Region(tile)).merged().area()
-        free = (db.Region(tile) & db.Region(die)) - shapes.sized(int(keep / unit))
+        # half the fill space inside each tile edge, so that fill of two tiles never meets
+        inner = tile.enlarged(-int(round(space / 2 / unit)), -int(round(space / 2 / unit)))
+        free = (db.Region(inner) & db.Region(die)) - shapes.sized(int(keep / unit))
         if where == "outside_cells":
             free -= cells.sized(int(keep / unit))
         elif where == "outside_logic":
