@@ -92,7 +92,8 @@ First review of the plan
      - minor
      - grid sized for it; drop in a BIST run reported by the project's own
        analysis
-     - not yet run: power grid analysis
+     - ``signoff run signoff/pcc_bist.toml --only power,ir``: 0.54% drop at
+       79.2 mW with BIST activity
    * - a standard cell in a south end region lies 346 um from a spare group
      - minor
      - spare groups in every region

@@ -15,9 +15,9 @@ its centre; its long south edge faces the decoder and carries the ``soft_`` and
 west edge, within the band between the two macro rows. Signals use Metal1 to
 TopMetal1; TopMetal2 over the block belongs to the chip.
 
-The outline is fixed from the placed standard-cell area at 52% utilization at
-RTL freeze. Until then the size follows the netlist; the latest figures are in
-the README.
+The outline was fixed at RTL freeze from the placed standard-cell area at 52%
+utilization: the die is 4,282.56 x 1,073.52 um. The macros' halos and the
+block's edge keep 10 um clear.
 
 Clocks and resets
 -----------------

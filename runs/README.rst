@@ -69,3 +69,24 @@ file named in the first column.
      - 
      - 58,630
      - 4,264 x 1,070
+   * - signoff_first
+     - 4
+     - whole sign-off (before RTL freeze)
+     - +1.630
+     - 0.0
+     - +0.085 (fast)
+     - 5 edges over adjusted capacity
+     - 2 rules in the main and density decks (TM2.c, M3Fil.a2), fill rules in the extra
+       decks, 3 LVS shorts
+     - 58,544
+     - 4,262 x 1,066
+   * - signoff_second
+     - 4
+     - whole sign-off (RTL frozen)
+     - +1.530
+     - 0.0
+     - +0.087 (fast)
+     - 14 edges over adjusted capacity
+     - 2 rules (TM2.c pending, M3Fil.a2); LVS clean
+     - 58,454
+     - 4,262 x 1,051

@@ -3,8 +3,8 @@ First whole sign-off
 
 The first routed, filled GDS was put through the whole sign-off in all three
 modes at every corner (``signoff run signoff/pcc.toml``, -j 14). It ran for
-about 22 minutes up to LVS and the RTL check; the DRC decks ran on, the kit's
-extra rules on one core for over an hour. The layout was the back end's first
+about 22 minutes up to LVS and the RTL check; the DRC decks ran on for 81
+minutes in all, the kit's extra rules on one core. The layout was the back end's first
 (core 4,262.40 x 1,065.96 um, before RTL freeze).
 
 Passed: lock, design, size, bench, equivalence, RTL, gate simulation,
@@ -51,6 +51,20 @@ Failed, with the diagnosis and the fix that followed:
      - listed in ``signoff/pending``; every other layer is within its window
        (Activ 36.3%, Metal1 39.4%, Metal2 36.8%, Metal3 37.1%, Metal4 44.3%,
        Metal5 37.0%, TopMetal1 42.4%)
+   * - drc (fill rules)
+     - main deck: ``M3Fil.a2`` 1 (fill wider than 5 um); extra decks: fill
+       narrower than 1 um (``AFil.a1`` 26, ``M1Fil.a1`` 192, ``M2Fil.a1``
+       2,425, ``M3Fil.a1`` 509, ``M4Fil.a1`` 204) and closer than 0.42 um
+       (``AFil.b`` 9, ``M1Fil.b`` 74, ``M2Fil.b`` 1,571, ``M3Fil.b`` 452,
+       ``M4Fil.b`` 104)
+     - the fill's second pass cuts free room into irregular pieces, which
+       leaves slivers and near corners; the wide one sits on a tile edge,
+       where pieces of two tiles merged
+     - tile edges fixed (half the spacing kept inside each tile); the slivers
+       are open: a second pass of whole rectangles cut from bands was tried
+       and is clean by a geometric check of width and spacing, but leaves
+       Metal2 at 32.6% global density, under the 35% minimum, so it was not
+       adopted
 
 Figures of the run: func setup WNS +1.630 ns at slow_1p08V_125C, hold WNS
 +0.085 ns at fast_1p32V_m40C, TNS 0 in every mode and corner; clk insertion
