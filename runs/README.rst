@@ -90,3 +90,13 @@ file named in the first column.
      - 2 rules (TM2.c pending, M3Fil.a2); LVS clean
      - 58,454
      - 4,262 x 1,051
+   * - decks_third
+     - 4
+     - DRC and LVS on the refilled GDS
+     - 
+     - 
+     - 
+     - 
+     - 1 rule (TM2.c, pending); LVS clean
+     - 58,454
+     - 4,262 x 1,051
