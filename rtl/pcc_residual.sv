@@ -35,6 +35,7 @@ module pcc_residual #(
   logic [24:0]        buffer [DEPTH];
   logic [PW-1:0]      write_ptr;
   logic [PW-1:0]      read_ptr;
+  logic [24:0]        head;
   logic [PW:0]        fill;
   logic               take;
   logic               load;
@@ -84,6 +85,9 @@ module pcc_residual #(
   assign take = res_tvalid & res_tready;
   assign load = (fill != '0) & (~res_tvalid | res_tready);
 
+  // read_ptr wraps at DEPTH - 1; the guard gives the read past it a value
+  assign head = (read_ptr < PW'(DEPTH)) ? buffer[read_ptr] : '0;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_ptr <= '0;
@@ -101,7 +105,7 @@ module pcc_residual #(
       end
       if (load) begin
         read_ptr <= (read_ptr == PW'(DEPTH - 1)) ? '0 : read_ptr + 1'b1;
-        res_tlast <= buffer[read_ptr][24];
+        res_tlast <= head[24];
       end
       fill <= fill + (PW+1)'(diff_valid) - (PW+1)'(load);
       if (load) begin
@@ -119,7 +123,7 @@ module pcc_residual #(
       buffer[write_ptr] <= {sample == 12'd4095, out_im, out_re};
     end
     if (load) begin
-      res_tdata <= buffer[read_ptr][23:0];
+      res_tdata <= head[23:0];
     end
   end
 

@@ -113,6 +113,9 @@ module pcc_solver (
   logic [3:0]         s0_unknown_i;
   logic [3:0]         s0_unknown_j;
   logic [4:0]         s0_term_addr;
+  logic [3:0]         tap_index;
+  logic [3:0]         rhs_index;
+  logic [4:0]         store_index;
 
   slot_t              s1_kind;
   logic               s1_conj;
@@ -516,22 +519,28 @@ module pcc_solver (
     end
   end
 
+  // the sequence never forms an index past the arrays, but a read must still
+  // have a defined value there, or the netlist is free to differ from the RTL
+  assign tap_index = (s0_unknown_j < 4'd10) ? s0_unknown_j : 4'd0;
+  assign rhs_index = (s0_unknown_i < 4'd10) ? s0_unknown_i : 4'd0;
+  assign store_index = (s0_term_addr < 5'd17) ? s0_term_addr : 5'd0;
+
   always_ff @(posedge clk) begin
     s1_conj <= s0_conj;
     s1_for_s <= s0_for_s;
     s1_target <= s0_target;
-    s1_h_re <= h_re[s0_unknown_j];
-    s1_h_im <= h_im[s0_unknown_j];
+    s1_h_re <= h_re[tap_index];
+    s1_h_im <= h_im[tap_index];
     if (s0_kind == SLOT_P) begin
-      s1_mant_re <= p_mant_re[s0_unknown_i];
-      s1_mant_im <= p_mant_im[s0_unknown_i];
-      s1_exp_re <= {1'b0, p_exp_re[s0_unknown_i]};
-      s1_exp_im <= {1'b0, p_exp_im[s0_unknown_i]};
+      s1_mant_re <= p_mant_re[rhs_index];
+      s1_mant_im <= p_mant_im[rhs_index];
+      s1_exp_re <= {1'b0, p_exp_re[rhs_index]};
+      s1_exp_im <= {1'b0, p_exp_im[rhs_index]};
     end else begin
-      s1_mant_re <= 26'(r_mant_re[s0_term_addr]);
-      s1_mant_im <= 26'(r_mant_im[s0_term_addr]);
-      s1_exp_re <= r_exp_re[s0_term_addr];
-      s1_exp_im <= r_exp_im[s0_term_addr];
+      s1_mant_re <= 26'(r_mant_re[store_index]);
+      s1_mant_im <= 26'(r_mant_im[store_index]);
+      s1_exp_re <= r_exp_re[store_index];
+      s1_exp_im <= r_exp_im[store_index];
     end
   end
 
