@@ -25,8 +25,7 @@ done
     -o "$results/$work/reference.v" --findings "$results/$work/findings.txt" "${removed[@]}" $RTL_FILES) \
     > $work/reference.log 2>&1 || { tail -n 20 $work/reference.log; echo "equiv: the reference was not written"; exit 1; }
 
-# job; out-of-range reads of the solver and residual arrays leave x in the
-# reference, which golden_x: dont_care lets take any value
+# job
 quote() { local out=""; for word in "$@"; do out+="${out:+, }'$word'"; done; echo "$out"; }
 read -ra clocks <<< "$CLOCK_PORTS"
 sed -e "s|@WORK@|$work|g" -e "s|@NETLIST@|$netlist|" -e "s|@TOP@|$TOP|" \
