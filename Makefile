@@ -216,7 +216,7 @@ signoff: handoff
 	@status=0; \
 	signoff run signoff/pcc.toml -j $(CI_CORES) --out $(SIGNOFF_OUT)/pcc || status=1; \
 	for step in $(SIGNOFF_OWN); do \
-	    $(MAKE) --no-print-directory $$step SIM_DB=$(RESULTS)/6_1_fill.odb SPARES_DEF=final.def \
+	    $(MAKE) --no-print-directory $$step SIM_DB=$(RESULTS)/6_1_fill.odb SPARES_DB=6_1_fill.odb \
 	        CLOCK_STAGE=6_1_fill || { echo "signoff: $$step FAILED"; status=1; }; \
 	done; exit $$status
 

@@ -1,4 +1,4 @@
-SPARES_DEF ?= 3_5_spares.def
+SPARES_DB ?= 3_5_spares.odb
 
 .PHONY: spares cts global-route route final views check-spares check-spares-bad clock-report route-image
 
@@ -55,14 +55,14 @@ views: $(RESULTS)/final.gds
 	@ls -l $(RESULTS)/views
 
 check-spares: $(RESULTS)/3_5_spares.odb
-	@DESIGN_DEF=$(RESULTS)/$(SPARES_DEF) DESIGN_EDIT= \
-	    $(OPENROAD) -no_init -no_splash -exit scripts/check_spares.tcl > $(LOGS)/check_spares.log 2>&1; \
+	@DESIGN_DB=$(RESULTS)/$(SPARES_DB) DESIGN_EDIT= \
+	    $(PNR) scripts/check_spares.tcl > $(LOGS)/check_spares.log 2>&1; \
 	    status=$$?; grep "^check\|^spares" $(LOGS)/check_spares.log; exit $$status
 
 # the check must fail on the spares kept as a bad case
 check-spares-bad: $(RESULTS)/3_5_spares.odb
-	@DESIGN_DEF=$(RESULTS)/3_5_spares.def DESIGN_EDIT=tests/cases/spares_bad.tcl \
-	    $(OPENROAD) -no_init -no_splash -exit scripts/check_spares.tcl > $(LOGS)/check_spares_bad.log 2>&1; \
+	@DESIGN_DB=$(RESULTS)/3_5_spares.odb DESIGN_EDIT=tests/cases/spares_bad.tcl \
+	    $(PNR) scripts/check_spares.tcl > $(LOGS)/check_spares_bad.log 2>&1; \
 	    status=$$?; grep "^check" $(LOGS)/check_spares_bad.log; \
 	    if [ $$status -eq 0 ]; then echo "check-spares-bad: the check passed a bad placement"; exit 1; fi; \
 	    grep -q "^check spares: [0-9]* failures" $(LOGS)/check_spares_bad.log \

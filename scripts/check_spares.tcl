@@ -1,9 +1,7 @@
 source flow/regions.tcl
 
-read_lef $::env(TECH_LEF)
-read_lef $::env(SC_LEF)
-read_lef $::env(MACRO_LEF)
-read_def $::env(DESIGN_DEF)
+# the database, since a DEF does not carry dont_touch
+read_db $::env(DESIGN_DB)
 if {[info exists ::env(DESIGN_EDIT)] && $::env(DESIGN_EDIT) ne ""} {
     source $::env(DESIGN_EDIT)
 }
@@ -49,6 +47,27 @@ foreach inst [$block getInsts] {
 }
 if {[dict size $groups] == 0} {
     fail groups "no spare groups"
+}
+
+# every spare gate and tie, and every tie net, is kept from repair and ECO edits
+set loose {}
+foreach inst [concat {*}[dict values $groups] {*}[dict values $ties]] {
+    if {![$inst isDoNotTouch]} {
+        lappend loose [$inst getName]
+    }
+    if {[string match *_tie_* [$inst getName]]} {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {[$iterm getSigType] eq "SIGNAL" && $net ne "NULL" && ![$net isDoNotTouch]} {
+                lappend loose [$net getName]
+            }
+        }
+    }
+}
+if {[llength $loose]} {
+    fail dont_touch "[llength $loose] spare cells or tie nets without dont_touch, first [lindex $loose 0]"
+} else {
+    pass dont_touch "every spare gate, tie and tie net is dont_touch"
 }
 
 # each group: tied gates and no flops, packed together

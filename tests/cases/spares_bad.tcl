@@ -1,5 +1,6 @@
 # spares that miss the west end of the channel, most of the south centre and
-# the whole north port gap, and one group with an open input
+# the whole north port gap, one group with an open input, and one gate that
+# repair may touch
 
 set block [ord::get_db_block]
 set unit [$block getDefUnits]
@@ -12,13 +13,23 @@ foreach inst [$block getInsts] {
     }
 }
 foreach inst $removed {
+    $inst setDoNotTouch 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+            [$iterm getNet] setDoNotTouch 0
+        }
+    }
     odb::dbInst_destroy $inst
 }
 
 set gate [$block findInst spare_30_0]
+$gate setDoNotTouch 0
 foreach iterm [$gate getITerms] {
     if {[$iterm getSigType] eq "SIGNAL" && [$iterm isInputSignal]} {
+        [$iterm getNet] setDoNotTouch 0
         $iterm disconnect
         break
     }
 }
+
+[$block findInst spare_31_0] setDoNotTouch 0
