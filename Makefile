@@ -208,7 +208,7 @@ xsim-bad: $(RESULTS)/sim/unreset_control.v
 	    echo "xsim-bad: the simulation failed, as it must"
 
 # hand-off views and the whole sign-off, with the project's own checks on the final layout
-handoff: final views
+handoff: final views read-views bist-sim
 
 SIGNOFF_OWN := check-floorplan check-spares clock-report scan-sim xsim
 
@@ -225,3 +225,5 @@ versions:
 	@$(PNR_VERSION)
 	@$(SIM_VERSION)
 	@$(EQUIV_VERSION)
+
+include flow/handoff.mk

@@ -1,19 +1,3 @@
-set clk_period 10
-set pclk_period 20
-set scan_en_timed 0
-source constraints/clocks.sdc
-
-# functional mode: no scan, reset synchronizers in use
-set_case_analysis 0 [get_ports test_mode]
-set_case_analysis 0 [get_ports scan_en]
-
-# macros on their functional port
-set_case_analysis 0 [get_pins -hierarchical */A_BIST_EN]
-
+# the drive and load that the chip gives the ports; the hand-off views leave them out
 source constraints/boundary.sdc
-source /opt/signoff/sdc.tcl
-source constraints/stream.sdc
-source constraints/apb.sdc
-source constraints/test.sdc
-source constraints/resets.sdc
-source constraints/crossings.sdc
+source constraints/func_view.sdc

@@ -46,11 +46,17 @@ $(RESULTS)/final.gds: $(RESULTS)/final.def scripts/stream_gds.py scripts/density
 	    || { tail -n 20 $(LOGS)/density_fill.log; exit 1; }; \
 	echo "gds $$(( $$(date +%s) - start )) s" | tee -a $(LOGS)/runtime.txt
 
-# hand-off views: netlist, SDC, SPEF and Liberty for each corner, LEF abstract
+# hand-off views: each corner and mode in a session of its own; the first
+# extracts and writes the netlists, SPEF and abstract
+VIEW_RUNS := slow:func slow:shift slow:bist typ:func fast:func fast:shift
+
 views: $(RESULTS)/final.gds
-	@for corner in $(CORNERS); do \
-	    CORNER=$$corner STAGE_IN=$(RESULTS)/6_1_fill.odb $(PNR) flow/views.tcl > $(LOGS)/views_$$corner.log 2>&1 \
-	        || { tail -n 30 $(LOGS)/views_$$corner.log; exit 1; }; \
+	@rm -rf $(RESULTS)/views
+	@mkdir -p $(LOGS) $(REPORTS)
+	@for run in $(VIEW_RUNS); do \
+	    corner=$${run%:*}; mode=$${run#*:}; \
+	    CORNER=$$corner MODE=$$mode STAGE_IN=$(RESULTS)/6_1_fill.odb $(PNR) flow/views.tcl \
+	        > $(LOGS)/views_$${corner}_$$mode.log 2>&1 || { tail -n 30 $(LOGS)/views_$${corner}_$$mode.log; exit 1; }; \
 	done
 	@ls -l $(RESULTS)/views
 

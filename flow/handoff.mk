@@ -1,0 +1,96 @@
+STA ?= sta
+READBACK := $(RESULTS)/readback
+
+.PHONY: read-views read-views-bad bist-sim bist-sim-bad
+
+# each view read back once: the abstract, both netlists, the SPEF and each
+# mode's SDC in the layout tool, each timing model in OpenSTA behind a wrapper
+VIEW_NETLISTS := $(TOP):func $(TOP):bist $(TOP):shift $(TOP)_power:func
+VIEW_MODELS := func:slow func:typ func:fast shift:slow shift:fast
+
+# ABSTRACT, NETLIST, MODE, LOG: the abstract, then a netlist with the SPEF and a mode's SDC
+define read_abstract
+	ABSTRACT=$(1) NETLIST=$(2) SPEF=$(RESULTS)/views/$(TOP).spef SDC=$(RESULTS)/views/$(TOP)_$(3).sdc \
+	    FINAL_DEF=$(RESULTS)/final.def $(PNR) scripts/read_views.tcl > $(4) 2>&1; \
+	    status=$$?; grep -h "^views\|^check" $(4); \
+	    grep -q "^check views: [0-9]* failures" $(4) || { echo "read-views: stopped early, see $(4)"; status=1; }
+endef
+
+# MODE, CORNER, MODEL, LOG: one timing model in a wrapper
+define read_model
+	TOP=$(TOP) MODE=$(1) CORNER=$(2) MODEL=$(3) RESULTS=$(RESULTS) REPORTS=$(REPORTS) \
+	    $(STA) -no_splash -exit scripts/read_models.tcl > $(4) 2>&1; \
+	    status=$$?; grep -h "^models\|^check" $(4); \
+	    grep -q "^check models: .* [0-9]* failures" $(4) || { echo "read-views: stopped early, see $(4)"; status=1; }
+endef
+
+read-views:
+	@mkdir -p $(LOGS)
+	@failed=0; \
+	for run in $(VIEW_NETLISTS); do \
+	    netlist=$${run%:*}; mode=$${run#*:}; \
+	    $(call read_abstract,$(RESULTS)/views/$(TOP).lef,$(RESULTS)/views/$$netlist.v,$$mode,$(LOGS)/read_views_$${netlist}_$$mode.log); \
+	    [ $$status -eq 0 ] || failed=1; \
+	done; \
+	for run in $(VIEW_MODELS); do \
+	    mode=$${run%:*}; corner=$${run#*:}; \
+	    model=$$(ls $(RESULTS)/views/$(TOP)_$${mode}_$${corner}_*.lib) || { failed=1; continue; }; \
+	    $(call read_model,$$mode,$$corner,$$model,$(LOGS)/read_models_$${mode}_$$corner.log); \
+	    [ $$status -eq 0 ] || failed=1; \
+	done; \
+	[ $$failed -eq 0 ] || { echo "read-views: FAILED"; exit 1; }; \
+	echo "read-views: every view loads and meets its checks"
+
+# both checks must fail on the broken abstract and model kept as test cases
+read-views-bad:
+	@mkdir -p $(LOGS) $(READBACK)
+	@sed -f tests/cases/abstract_bad.sed $(RESULTS)/views/$(TOP).lef > $(READBACK)/abstract_bad.lef
+	@sed -f tests/cases/model_wrong_clock.sed $(RESULTS)/views/$(TOP)_func_slow_*.lib > $(READBACK)/model_wrong_clock.lib
+	@$(call read_abstract,$(READBACK)/abstract_bad.lef,$(RESULTS)/views/$(TOP).v,func,$(LOGS)/read_views_bad.log); \
+	    if [ $$status -eq 0 ]; then echo "read-views-bad: the abstract check passed a broken abstract"; exit 1; fi; \
+	    grep -q "FAIL pin comp_tdata\[0\] lies on no edge" $(LOGS)/read_views_bad.log \
+	        && grep -q "FAIL the abstract uses TopMetal2" $(LOGS)/read_views_bad.log \
+	        || { echo "read-views-bad: the abstract check missed a fault"; exit 1; }
+	@$(call read_model,func,slow,$(READBACK)/model_wrong_clock.lib,$(LOGS)/read_models_bad.log); \
+	    if [ $$status -eq 0 ]; then echo "read-views-bad: the model check passed a model on the wrong clock"; exit 1; fi; \
+	    grep -q "FAIL comp_tdata\[0\] has no max arc on clk" $(LOGS)/read_models_bad.log \
+	        || { echo "read-views-bad: the model check missed the wrong clock"; exit 1; }
+	@echo "read-views-bad: both checks failed, as they must"
+
+# memory test on the final netlist: start from APB, every macro in parallel,
+# then a stuck read bit on a composite macro of the north row and on a local
+# and a soft macro of the south row, and the block's own injection
+BIST_DB ?= $(RESULTS)/6_1_fill.odb
+BIST_NETLIST ?= $(RESULTS)/sim/final.v
+BIST_FAULTS ?= 2,9,12
+BIST_INJECTS ?= 5,13
+# row of each macro from the final DEF: north above the die's middle
+BIST_ROWS = $$(awk '/^DIEAREA/ {middle = $$8 / 2} /^ *- g_sram.*$(MACRO)/ { \
+	    match($$2, /[0-9]+/); for (field = 1; field <= NF; field++) if ($$field == "(") break; \
+	    printf "+row%s=%s ", substr($$2, RSTART, RLENGTH), ($$(field + 2) > middle ? "north" : "south")}' $(RESULTS)/final.def)
+
+$(RESULTS)/sim/final.v: $(BIST_DB) scripts/write_netlist.tcl
+	@mkdir -p $(LOGS) $(RESULTS)/sim
+	@STAGE_IN=$< NETLIST=$@ DESIGN_EDIT= \
+	    $(PNR) scripts/write_netlist.tcl > $(LOGS)/sim_final.log 2>&1 || { tail -n 20 $(LOGS)/sim_final.log; exit 1; }
+
+$(RESULTS)/sim/bist_data_cut.v: $(BIST_DB) scripts/write_netlist.tcl tests/cases/bist_data_cut.tcl
+	@mkdir -p $(LOGS) $(RESULTS)/sim
+	@STAGE_IN=$< NETLIST=$@ DESIGN_EDIT=tests/cases/bist_data_cut.tcl \
+	    $(PNR) scripts/write_netlist.tcl > $(LOGS)/sim_bist_data_cut.log 2>&1 || { tail -n 20 $(LOGS)/sim_bist_data_cut.log; exit 1; }
+
+bist-sim: $(BIST_NETLIST) $(RESULTS)/final.def
+	@[ $$(echo $(BIST_ROWS) | wc -w) -eq 14 ] || { echo "bist-sim: no row for every macro in $(RESULTS)/final.def"; exit 1; }
+	$(call gate_sim,bist_gate_tb,$<,$(BIST_ROWS) +faults=$(BIST_FAULTS) +injects=$(BIST_INJECTS))
+
+# the bench must fail on a netlist whose BIST data into macro 5 is miswired
+BIST_BAD_LOG = $(LOGS)/bist_gate_tb_bist_data_cut.log
+
+bist-sim-bad: $(RESULTS)/sim/bist_data_cut.v $(RESULTS)/final.def
+	@$(GATE_SIM) bist_gate_tb $(CELL_MODELS) $< scripts/bist_gate_tb.sv $(BIST_ROWS) > $(BIST_BAD_LOG) 2>&1; \
+	    status=$$?; grep -h "MISMATCH\|PASS\|FAIL" $(BIST_BAD_LOG); \
+	    if [ $$status -eq 0 ] && grep -q "^BIST PASS" $(BIST_BAD_LOG); then \
+	        echo "bist-sim-bad: the simulation passed a miswired macro"; exit 1; fi; \
+	    grep -q "^bist: run clean macro 5 .* flag 1 expected 0 MISMATCH" $(BIST_BAD_LOG) \
+	        || { echo "bist-sim-bad: the simulation missed macro 5"; exit 1; }; \
+	    echo "bist-sim-bad: the simulation failed, as it must"
