@@ -139,11 +139,43 @@ foreach inst $spine_cells {
     $inst setDoNotTouch 1
 }
 clock_tree_synthesis -clk_nets [lmap net $gated_nets {$net getName}] \
-    -sink_clustering_size $::env(CTS_LEAF_SIZE) -buf_list $::env(CTS_BUFFERS) -apply_ndr none
+    -sink_clustering_size $::env(CTS_LEAF_SIZE) -sink_clustering_buffer $::env(CTS_LEAF_CELL) -tree_buf $::env(CTS_TREE_CELL) \
+    -buf_list $::env(CTS_BUFFERS) -max_slew $::env(CTS_MAX_SLEW) -apply_ndr none
+
 set tree_nets [concat $tap_nets [list [[$block findBTerm $::env(CTS_BUS_CLOCK)] getNet]]]
 clock_tree_synthesis -clk_nets [lmap net $tree_nets {$net getName}] \
-    -sink_clustering_size $::env(CTS_LEAF_SIZE) -buf_list $::env(CTS_BUFFERS) -apply_ndr none
+    -sink_clustering_size $::env(CTS_LEAF_SIZE) -sink_clustering_buffer $::env(CTS_LEAF_CELL) -tree_buf $::env(CTS_TREE_CELL) \
+    -buf_list $::env(CTS_BUFFERS) -max_slew $::env(CTS_MAX_SLEW) -apply_ndr none
 set_propagated_clock [all_clocks]
+
+# behind the gates the tree builder ends with its largest buffer at every
+# leaf, though a leaf drives no more than a cluster; the leaf cell serves it,
+# and the padding below balances the taps again
+set leaf_master [$db findMaster $::env(CTS_LEAF_CELL)]
+set resized 0
+set nets $gated_nets
+while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {![string match clkbuf* [$inst getName]]} continue
+            set output [[$inst findITerm X] getNet]
+            set sinks [lmap load [$output getITerms] {
+                if {[$load isOutputSignal] || [string match clkbuf* [[$load getInst] getName]]} continue
+                set load
+            }]
+            if {[llength $sinks] == [llength [$output getITerms]] - 1 && [$inst getMaster] ne $leaf_master} {
+                $inst swapMaster $leaf_master
+                incr resized
+            }
+            lappend next $output
+        }
+    }
+    set nets $next
+}
+puts "spine: $resized leaf buffers behind the gates set to $::env(CTS_LEAF_CELL)"
 
 # balance: each tap is padded up to the latest, and each macro to the lead
 # it needs over the mean of its read and write registers
