@@ -67,7 +67,8 @@
       "+test=soft",
       "+test=edges",
       "+test=floor",
-      "+test=framing"
+      "+test=framing",
+      "+test=solver"
     ]
   },
   "spec": "doc/spec.rst",

@@ -5,7 +5,8 @@ The plan was reviewed three times before and during implementation, each time
 by reviewers who had no part in it and were given only the requirements and
 the plan. Each row is a fault that was shown with a failing case, the fix that
 was made, and the test or run that covers it. Runs named ``test=...`` are runs
-of the top-level testbench.
+of the top-level testbench, and ``signoff_third`` is the next whole sign-off of
+the layout.
 
 First review of the plan
 ------------------------
@@ -41,7 +42,7 @@ First review of the plan
      - the clk reset reaches the pclk side through an asynchronously set
        synchronizer; the clk side serves no request after its reset until it
        has seen the request low
-     - test=reset_clk, test=reset_apb
+     - test=reset_clk
    * - a reset or BIST in mid-frame leaves composite and local samples paired
        wrongly for good, and BIST can cut a residual transfer
      - serious
@@ -58,21 +59,20 @@ First review of the plan
      - serious
      - macro clock pins taken about 0.7 ns ahead of the surrounding registers,
        hold repair for the rest
-     - clock report (macros lead their registers by 0.63 to 0.76 ns at the
-       slow corner); sign-off hold slack at every corner
+     - signoff_third, clock report and hold slack at every corner
    * - the central channel would hold most of the logic at about 69%
      - serious
      - south row keeps macros at the ends only; per-region density budgets
        of at most 60% at the start
-     - ``runs/first_placement.rst``, per-region utilization report
+     - signoff_third, per-region utilization report
    * - scan_en held by case analysis is never timed along 3.7 mm
      - serious
      - scan_en is a timed input in shift mode
-     - sign-off setup and hold in shift mode
+     - signoff_third, setup and hold in shift mode
    * - the cell budget left out the cost of adders without a full-adder cell
      - serious
      - budget revised; LANES set from the first synthesis
-     - ``runs/first_synthesis.rst``
+     - first_synthesis; signoff_third, cell count of the synthesized netlist
    * - a full-scale frame overflows a 40-bit accumulator
      - minor
      - 41-bit accumulators
@@ -92,12 +92,12 @@ First review of the plan
      - minor
      - grid sized for it; drop in a BIST run reported by the project's own
        analysis
-     - ``signoff run signoff/pcc_bist.toml --only power,ir``: 0.54% drop at
-       79.2 mW with BIST activity
+     - signoff_third, drop with BIST activity from the BIST configuration's
+       power and IR drop run
    * - a standard cell in a south end region lies 346 um from a spare group
      - minor
      - spare groups in every region
-     - ``make check-spares`` on the final layout (at most 170 um)
+     - signoff_third, spare distance check on the final layout
 
 Second review of the plan
 -------------------------
@@ -122,19 +122,20 @@ Second review of the plan
      - serious
      - power activity taken from a window of back-to-back re-estimation
        passes with the next frame arriving
-     - test=workload, window b2b_start_ns to b2b_end_ns
+     - test=workload, window b2b_start_ns to b2b_end_ns; signoff_third, power
+       and IR drop
    * - presetn clears the request's address and data while the clk side still
        sees the request, so a write of address 0 and data 0 is applied
      - serious
      - request address, data and direction registers are not reset by presetn
        and load only when a request starts
-     - test=reset_clk, test=reset_apb
+     - test=reset_apb
    * - the asynchronously set clk-reset flag reaches the PREADY and PSLVERR
        registers at different pclk edges
      - serious
      - two further pclk flip-flops not reset by rst_n follow the flag's
        synchronizer; minimum rst_n width stated
-     - test=reset_clk, test=reset_apb
+     - test=reset_clk
 
 Review of the revised plan
 --------------------------
@@ -170,12 +171,12 @@ Review of the revised plan
      - serious
      - the response window of four pclk edges is stated; either answer is
        allowed there, and PSLVERR means no effect
-     - test=reset_clk, test=reset_apb
+     - test=reset_clk
    * - a PASS_GUARD of 512 samples lets a 29,000-cycle pass start 12,800
        cycles before the frame completes
      - minor
      - PASS_GUARD resets to 1,200 samples (30,000 cycles at 2 Mbaud)
-     - test=params
+     - test=framing, test=workload
    * - BIST pending when a matching frame pair completes has three possible
        outcomes
      - minor

@@ -440,12 +440,38 @@ Memory test
 Writing ``BIST_CTRL`` with bit 0 set starts a memory test of all fourteen
 macros in parallel, after any pass under way has ended. While it runs,
 ``STATUS[5]`` and ``BIST_STATUS[16]`` are 1, every stream input has ``tready``
-low and ``res_tvalid`` is low. The test is March C- with solid backgrounds
-(10 operations per word, 10,240 cycles at 100 MHz, plus a few cycles of set-up).
+low and ``res_tvalid`` is low. The test is March C- with solid backgrounds,
+10 operations per word and one access a cycle, so 10,240 cycles at 100 MHz.
 At the end ``BIST_STATUS[17]`` (done) is 1 and bits [13:0] show a failing
 macro each. The start write clears done and the fail flags and sets busy. Afterwards the frame
 buffers are empty, the frame tag restarts and every input discards beats up to
 its next tlast.
+
+The block takes the start at the second ``clk`` edge after the write is
+applied or, when a pass is under way, at the second edge after the transfer of
+the pass's last residual beat. From that edge (edge 0) the test runs to a fixed
+count of ``clk`` edges that depends neither on the data nor on the inputs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - event
+   * - 0
+     - the start is taken; ``tready`` is low on every input after this edge
+   * - 1
+     - a beat taken from an input at edge 0 reaches its macro; no functional
+       access follows
+   * - 10
+     - first access of the test, after ten cycles of set-up that include a
+       drain of four cycles, which waits on no condition
+   * - 10,249
+     - last of the 10,240 accesses
+   * - 10,253
+     - done is set, busy clears and every input is released
+
+An input that was ready before the start therefore holds ``tready`` low for
+exactly 10,253 cycles.
 
 With ``BIST_CTRL[8]`` set at the start, bit 0 of every word written into the
 macro numbered in ``BIST_CTRL[15:12]`` is inverted, so that exactly that

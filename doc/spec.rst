@@ -90,8 +90,13 @@ rounded half away from zero. Then
     x_I[n] = sat(rnd(l_I * C - l_Q * S, 8), 12)
     x_Q[n] = sat(rnd(l_I * S + l_Q * C, 8), 12)
 
-The saturation never acts (the largest magnitude is 1,448), but it is part of
-the definition.
+The saturation never acts, but it is part of the definition. A local sample
+has a magnitude of at most 128 times the square root of 2 and the pair
+(C(p), S(p)) one of at most 2047.54, so no product sum exceeds 370,643 in
+magnitude and no output exceeds 1,448. The four extreme local samples reach
+exactly 1,448. A fault in either limit of the saturation is therefore
+invisible at every output, and the mutant that inverts bit 9 of the negative
+limit is equivalent.
 
 Interpolator
 ~~~~~~~~~~~~
@@ -229,6 +234,26 @@ arithmetic, and the reference model repeats it bit for bit.
    (Gauss-Seidel).
 
 The taps of the last solve are visible in ``TAP_X0`` to ``TAP_S4``.
+
+The correlation store keeps each part (I or Q) of a correlation as a mantissa
+and the right shift that produced it. The shift is the smallest that brings the
+value into 22 bits (26 for p), taken from the value's two's complement width:
+the width less 22 (or 26), or 0 where the width is at most 22 (or 26). Step 3
+shifts the mantissa on by S less the stored shift, which gives exactly c >> S
+because arithmetic right shifts compose. Where the stored shift exceeds S,
+c >> S lies outside the clamp's range and the clamp's limit is taken directly.
+That happens only for p, because no entry of R exceeds the largest candidate
+diagonal. The width acts only through its comparison with 22 and 26,
+so a change to the width of a value narrower than 22 bits changes no output.
+The mutant that forces the width of the I part to at least 4 bits is
+equivalent for this reason.
+
+When every candidate diagonal is below 2^21 the solve runs unscaled (S = 0),
+and a composite near full scale clamps p~. A small diagonal also gives a large
+z, and ``acc_i`` shifted left by z can leave 38 bits. The implementation clamps
+it to 38 bits before the multiply by q, which gives the same tap as the
+formula: q is at least 2^19, so either product lies beyond the 16-bit range
+after the shift by 40 and the tap saturates.
 
 Replica and residual
 ~~~~~~~~~~~~~~~~~~~~
@@ -725,6 +750,21 @@ BIST runs March C- on all fourteen macros at once, through their BIST ports.
 The controller broadcasts the address, operation and background along the
 channel, and each macro's collar drives its BIST port and compares the read
 data.
+
+The hand-over from the frame control to the memory test takes a fixed number
+of cycles, counted from the edge that takes the start (edge 0 in *Seixal-PCC
+interface*, section *Memory test*). At edge 0 the frame control holds every
+input, and a beat that it took at that edge is written into its macro at edge
+1. No read is outstanding, because the start waits for the end of any pass, so
+the functional ports are idle from edge 2. The drain that follows is four
+cycles long and waits on no condition. At edge 4 it starts ``pcc_bist_ctrl``,
+which takes the start at edge 5 and spends one cycle each on clearing the fail
+flags and entering the test. The broadcast register and each collar's command
+register delay every command by two cycles, so ``A_BIST_EN`` rises after edge
+8 and the first access, a write of 0 at address 0, is sampled at edge 10.
+After the last access at edge 10,249 the controller waits for the check of the
+last read and sets done at edge 10,252. The frame control leaves its pending
+state and releases the inputs at the next edge.
 
 Floorplan
 ---------

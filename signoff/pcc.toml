@@ -92,6 +92,10 @@ modes = ["shift"]
 [platform]
 lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
 
+# two survivors of the mutant draw are equivalent, as the specification argues:
+# bit 9 of the rotator's negative limit, which no sample reaches, and the
+# store's width forced to at least 4 bits, which leaves every shift as it was
+
 [[coverage.exclude]]
 module = "pcc_sincos"
 text = ["default: value = 11'd0;"]
@@ -111,6 +115,16 @@ reason = "the state register takes only the six codes of its type; the default s
 module = "pcc_bist_ctrl"
 text = ["default: begin"]
 reason = "the state register takes only the six codes of its type; the default serves the two unused codes"
+
+[[coverage.exclude]]
+module = "pcc_solver"
+text = ["assign rhs_index = (s0_unknown_i < 4'd10) ? s0_unknown_i : 4'd0;"]
+reason = "the row's unknown is the row number plus 0 or 5, and the row runs to 9 only in a joint solve, where the offset is 0, so the index never reaches 10; the guard only gives the read a value there"
+
+[[coverage.exclude]]
+module = "pcc_residual"
+text = ["assign head = (read_ptr < PW'(DEPTH)) ? buffer[read_ptr] : '0;"]
+reason = "read_ptr resets to 0 and wraps from DEPTH - 1 to 0, so it never reaches DEPTH; the guard only gives the read a value there"
 
 [[allow]]
 what = "unread_input"
