@@ -21,7 +21,7 @@ define layout_stage
 endef
 
 .PHONY: synth floorplan place ci-flow ci-flow-bad flow-checks cells report-regions check-floorplan check-floorplan-bad image timing versions \
-	ci ci-function ci-early equiv equiv-bad scan-sim scan-sim-bad xsim xsim-bad handoff signoff
+	ci ci-function ci-early equiv equiv-bad scan-sim scan-sim-bad xsim xsim-bad handoff signoff bist-ir
 
 synth: $(SYNTH_NETLIST)
 
@@ -210,7 +210,11 @@ xsim-bad: $(RESULTS)/sim/unreset_control.v
 # hand-off views and the whole sign-off, with the project's own checks on the final layout
 handoff: final views read-views bist-sim
 
-SIGNOFF_OWN := check-floorplan check-spares clock-report scan-sim xsim
+SIGNOFF_OWN := check-floorplan check-spares clock-report scan-sim xsim bist-ir
+
+# the drop with BIST activity, the project's own analysis beside the sign-off
+bist-ir:
+	signoff run signoff/pcc_bist.toml -j $(CI_CORES) --only power,ir --out $(SIGNOFF_OUT)/bist
 
 signoff: handoff
 	@status=0; \
