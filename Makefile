@@ -210,7 +210,10 @@ xsim-bad: $(RESULTS)/sim/unreset_control.v
 # hand-off views and the whole sign-off, with the project's own checks on the final layout
 handoff: final views read-views bist-sim
 
-SIGNOFF_OWN := check-floorplan check-spares clock-report scan-sim xsim bist-ir
+SIGNOFF_OWN := check-floorplan check-spares check-density clock-report scan-sim xsim bist-ir
+
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
 
 # the drop with BIST activity, the project's own analysis beside the sign-off
 bist-ir:
@@ -218,7 +221,7 @@ bist-ir:
 
 signoff: handoff
 	@status=0; \
-	signoff run signoff/pcc.toml -j $(CI_CORES) --out $(SIGNOFF_OUT)/pcc || status=1; \
+	signoff run signoff/pcc.toml -j $(CI_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/pcc || status=1; \
 	for step in $(SIGNOFF_OWN); do \
 	    $(MAKE) --no-print-directory $$step SIM_DB=$(RESULTS)/6_1_fill.odb SPARES_DB=6_1_fill.odb \
 	        CLOCK_STAGE=6_1_fill || { echo "signoff: $$step FAILED"; status=1; }; \
@@ -231,3 +234,4 @@ versions:
 	@$(EQUIV_VERSION)
 
 include flow/handoff.mk
+include flow/density.mk

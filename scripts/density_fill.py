@@ -1,16 +1,20 @@
 """Add density fill to a block's GDS, tile by tile, in the top cell.
 
-Metal fill goes wherever it keeps its distance from drawn metal, except inside
-the macros on the layers that they use. Activ fill goes only where no cell
-stands (macro halos and the core margin), and Metal1 fill only there and over
-filler cells. Each tile first gets the kit's fill boxes on a grid; a tile that
-stays under the aim also gets its remaining room filled in pieces of at most
-the largest fill width, cut apart by the fill spacing.
+Metal5 and TopMetal1 take the kit's own fill generator. Activ and Metal1 to
+Metal4 take this script's fill, which reaches a higher density there: Metal2 to
+Metal4 fill goes wherever it keeps its distance from drawn metal, except inside
+the macros, Activ fill only where no cell stands (macro halos and the core
+margin), and Metal1 fill only there and over filler cells. Each tile first gets
+the kit's fill boxes on a grid; a tile that stays under the aim also gets
+smaller boxes in the room that the grid leaves. Every fill shape is a whole
+box, so it meets the kit's fill width and spacing by construction.
 """
 
 import argparse
 import multiprocessing
 import os
+import subprocess
+import tempfile
 
 import klayout.db as db
 
@@ -22,13 +26,21 @@ LAYERS = {
     "Metal2": ((10, 0), 22, 5.0, 2.0, 1.2, 0.45, "outside_macros", 0.50),
     "Metal3": ((30, 0), 22, 2.0, 5.0, 1.2, 0.45, "outside_macros", 0.50),
     "Metal4": ((50, 0), 22, 5.0, 2.0, 1.2, 0.45, "outside_macros", 0.50),
-    "Metal5": ((67, 0), 22, 2.0, 5.0, 1.2, 1.0, "anywhere", 0.0),
-    "TopMetal1": ((126, 0), 22, 10.0, 5.0, 3.0, 4.9, "anywhere", 0.0),
 }
-# pieces of the second pass: at least this wide, at most the largest fill
-PIECE_WIDTH = 1.0
-PIECE_AREA = 1.0
-PIECE_LARGEST = 5.0
+# filled by the kit's generator, with the layers that its rules read
+KIT_LAYERS = {"Metal5": (67, 0), "TopMetal1": (126, 0)}
+KIT_READS = [(67, 0), (67, 23), (67, 24), (126, 0), (126, 23), (126, 24), (26, 0), (160, 0)]
+# the kit also fills these; a nofill shape over the die keeps them empty
+KIT_BLOCKED = [(8, 0), (10, 0), (30, 0), (50, 0), (134, 0)]
+# boxes of the second pass, largest first, and their space to all other fill;
+# each size is tried twice, the second time in the room that the first left
+SMALL_BOXES = {
+    "Activ": ((3.4, 3.4), (3.4, 2.0), (2.0, 3.4), (2.0, 2.0), (1.2, 1.2)),
+    "Metal": ((5.0, 2.0), (2.0, 5.0), (1.0, 5.0), (5.0, 1.0), (2.0, 2.0), (1.0, 3.0), (3.0, 1.0), (1.0, 1.0)),
+}
+SMALL_SPACE = 0.5
+SMALL_TRIES = 2
+LARGEST_FILL = 5.0
 MINIMUM = {"Activ": 0.35, "Metal1": 0.35, "Metal2": 0.35, "Metal3": 0.35, "Metal4": 0.35, "Metal5": 0.35,
            "TopMetal1": 0.25}
 MAXIMUM = {"Activ": 0.55, "Metal1": 0.60, "Metal2": 0.60, "Metal3": 0.60, "Metal4": 0.60, "Metal5": 0.60,
@@ -78,42 +90,107 @@ def fill_tile(box):
             free -= logic.sized(int(keep / unit))
         elif where == "outside_macros":
             free -= macros.sized(int(keep / unit))
-        pitch_x = int(round((width + space) / unit))
-        pitch_y = int(round((height + space) / unit))
-        fill_w = int(round(width / unit))
-        fill_h = int(round(height / unit))
-        first_x = (tile.left // pitch_x) * pitch_x
-        first_y = (tile.bottom // pitch_y) * pitch_y
-        candidates = db.Region()
-        for x in range(first_x, tile.right, pitch_x):
-            for y in range(first_y, tile.top, pitch_y):
-                candidates.insert(db.Box(x, y, x + fill_w, y + fill_h))
-        kept = candidates.inside(free)
-        shapes = [[(point.x, point.y) for point in polygon.each_point_hull()] for polygon in kept.each()]
+        kept, room = fill_boxes(free, [(width, height)], space, db.Point(0, 0), 1, unit)
         filled = kept.area()
         if (existing + filled) / db.Region(tile).area() < aim:
-            pieces = pieces_in(free - kept.sized(int(space / unit)), tile, space, unit)
-            shapes += [[(point.x, point.y) for point in polygon.each_point_hull()] for polygon in pieces.each()]
-            filled += pieces.area()
+            boxes, _ = fill_boxes(room, SMALL_BOXES["Activ" if name == "Activ" else "Metal"], SMALL_SPACE,
+                                  None, SMALL_TRIES, unit)
+            kept = spaced(kept + boxes, unit)
+            filled = kept.area()
+        shapes = [[(point.x, point.y) for point in polygon.each_point_hull()] for polygon in kept.each()]
         result[name] = (existing, filled, shapes)
     return box, result
 
 
-def pieces_in(room, tile, space, unit):
-    """Parts of the room cut apart at the pitch of the largest fill, none narrower than the least."""
-    pitch = int(round((PIECE_LARGEST + space) / unit))
+def fill_boxes(room, sizes, space, origin, tries, unit):
+    """Boxes that fit whole in the room at their own pitch, on a grid from the origin
+    or, with none, from each polygon of the room.
+
+    Returns the boxes and the room that stays at least the small fill space from them.
+    """
+    scratch = db.Layout()
+    scratch.dbu = unit
+    holder = scratch.create_cell("holder")
+    layer = scratch.layer(0, 0)
     gap = int(round(space / unit))
-    cuts = db.Region()
-    for x in range((tile.left // pitch) * pitch, tile.right + pitch, pitch):
-        cuts.insert(db.Box(x, tile.bottom, x + gap, tile.top))
-    for y in range((tile.bottom // pitch) * pitch, tile.top + pitch, pitch):
-        cuts.insert(db.Box(tile.left, y, tile.right, y + gap))
-    half = int(round(PIECE_WIDTH / 2 / unit))
-    pieces = (room - cuts).merged()
-    pieces = (pieces.sized(-half).sized(half) & pieces).merged()
-    pieces = pieces.with_area(int(PIECE_AREA / unit / unit), None, False)
-    # a piece around a drawn shape has a hole; its hull alone would cover the shape
-    return db.Region([polygon for polygon in pieces.each() if polygon.holes() == 0])
+    margin = int(round(SMALL_SPACE / unit))
+    for width, height in sizes:
+        size = db.Box(0, 0, int(round(width / unit)), int(round(height / unit)))
+        fill = scratch.create_cell(f"fill_{size.width()}_{size.height()}")
+        fill.shapes(layer).insert(size)
+        step_x = size.width() + gap
+        step_y = size.height() + gap
+        for _ in range(tries):
+            if room.is_empty():
+                break
+            left = db.Region()
+            unfilled = db.Region()
+            holder.fill_region(room, fill.cell_index(), size, db.Vector(step_x, 0), db.Vector(0, step_y),
+                               origin, left, db.Vector(margin, margin), unfilled)
+            room = left + unfilled
+    boxes = db.Region()
+    boxes.insert(holder.begin_shapes_rec(layer))
+    return boxes, room
+
+
+def spaced(boxes, unit):
+    """The boxes less any that come closer than the small fill space to another, merge with it,
+    or leave the 5 nm grid.
+
+    A free origin per polygon fills much more of narrow room, but two boxes of one call can
+    then come too close, so both are dropped.
+    """
+    merged = boxes.merged()
+    close = merged.space_check(int(round(SMALL_SPACE / unit))).polygons(1)
+    largest = int(round(LARGEST_FILL / unit))
+    joined = merged.non_rectangles() + merged.with_bbox_max(largest + 1, None, False)
+    grid = int(round(0.005 / unit))
+    return db.Region([polygon for polygon in boxes.not_interacting(close + joined).each()
+                      if all(point.x % grid == 0 and point.y % grid == 0 for point in polygon.each_point_hull())])
+
+
+def kit_fill(layout, top, folder):
+    """Metal5 and TopMetal1 fill from the kit's generator, run on a copy of just the layers it needs."""
+    unit = layout.dbu
+    die = top.bbox()
+    copy = db.Layout()
+    copy.dbu = unit
+    copy_top = copy.create_cell(top.name)
+    for layer, datatype in KIT_READS:
+        index = layout.find_layer(layer, datatype)
+        if index is not None:
+            copy_top.shapes(copy.layer(layer, datatype)).insert(db.Region(top.begin_shapes_rec(index)))
+    # the generator fills only inside a seal ring; a temporary one keeps the die edge clear
+    edge = int(round(EDGE_KEEP / unit))
+    copy_top.shapes(copy.layer(39, 0)).insert(db.Region(die) - db.Region(die.enlarged(-edge, -edge)))
+    for layer, _ in KIT_BLOCKED:
+        copy_top.shapes(copy.layer(layer, 23)).insert(die)
+    source = os.path.join(folder, "kit_in.gds")
+    filled = os.path.join(folder, "kit_out.gds")
+    copy.write(source)
+
+    kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2")
+    environment = dict(os.environ, PDK="ihp-sg13g2", KLAYOUT_PATH=os.path.join(kit, "libs.tech", "klayout"))
+    script = os.path.join(kit, "libs.tech", "klayout", "tech", "scripts", "filler.py")
+    subprocess.run(["klayout", "-n", "sg13g2", "-zz", "-r", script, "-rd", f"output_file={filled}",
+                    "-rd", "no_activ", source], env=environment, check=True)
+
+    result = db.Layout()
+    result.read(filled)
+    result_top = result.top_cell()
+    fill = {}
+    for index in result.layer_indexes():
+        info = result.get_info(index)
+        if info.datatype != 22:
+            continue
+        if (info.layer, 0) in KIT_BLOCKED:
+            raise SystemExit(f"density_fill: the kit's generator drew fill on {info.layer}/22, which was blocked")
+        fill[(info.layer, 0)] = db.Region()
+        fill[(info.layer, 0)].insert(result_top.begin_shapes_rec(index))
+    empty = [name for name, drawn in KIT_LAYERS.items() if fill.get(drawn, db.Region()).is_empty()]
+    if empty:
+        raise SystemExit(f"density_fill: the kit's generator drew no fill on {', '.join(empty)}")
+    return {name: fill[drawn] for name, drawn in KIT_LAYERS.items()}
 
 
 def main():
@@ -121,7 +198,7 @@ def main():
     parser.add_argument("--gds", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--tile", type=float, default=500.0)
-    parser.add_argument("--jobs", type=int, default=int(os.environ.get("FILL_JOBS", "8")))
+    parser.add_argument("--jobs", type=int, default=int(os.environ.get("FILL_JOBS", "4")))
     args = parser.parse_args()
 
     load(args.gds)
@@ -154,6 +231,21 @@ def main():
             failures += 1
         print(f"density_fill: {name:10s} drawn {100 * existing / area:5.1f}%, fill {100 * filled / area:5.1f}%, "
               f"total {100 * density:5.1f}% ({100 * MINIMUM[name]:.0f} to {100 * MAXIMUM[name]:.0f}%) {verdict}")
+
+    with tempfile.TemporaryDirectory(prefix="kit_fill_") as folder:
+        kit = kit_fill(layout, top, folder)
+    for name, drawn in KIT_LAYERS.items():
+        index = layout.find_layer(*drawn)
+        existing = db.Region(top.begin_shapes_rec(index)).area() if index is not None else 0
+        filled = kit[name].area()
+        top.shapes(layout.layer(drawn[0], 22)).insert(kit[name])
+        density = (existing + filled) / area
+        verdict = "ok" if MINIMUM[name] <= density <= MAXIMUM[name] else "OUT OF RANGE"
+        if verdict != "ok":
+            failures += 1
+        print(f"density_fill: {name:10s} drawn {100 * existing / area:5.1f}%, fill {100 * filled / area:5.1f}%, "
+              f"total {100 * density:5.1f}% ({100 * MINIMUM[name]:.0f} to {100 * MAXIMUM[name]:.0f}%) {verdict}, "
+              f"the kit's generator")
 
     layout.write(args.out)
     print(f"density_fill: {args.out}, {len(tiles)} tiles, {failures} layers out of range")
