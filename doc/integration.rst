@@ -3,7 +3,9 @@ Seixal-PCC integration notes
 
 Seixal-PCC is delivered as a hard block, ``pcc``, for the modem chip's top
 level. These notes give what chip integration needs beyond the port and
-register behaviour of *Seixal-PCC interface*.
+register behaviour of *Seixal-PCC interface*. Figures of the layout and its
+views are those of the release build of commit ``ab19b3d``, the layout of run
+``signoff_third``, unless a paragraph names another.
 
 Placement and pins
 ------------------
@@ -13,11 +15,99 @@ demodulator front end and carries the ``comp_`` and ``loc_`` pins in a gap at
 its centre; its long south edge faces the decoder and carries the ``soft_`` and
 ``res_`` pins at its centre. The APB, clock, reset and test pins are on the
 west edge, within the band between the two macro rows. Signals use Metal1 to
-TopMetal1; TopMetal2 over the block belongs to the chip.
+TopMetal1. TopMetal2 over the block belongs to the chip, with its straps and
+its density fill: the block's GDS holds no shape on TopVia2 or TopMetal2.
 
 The outline was fixed at RTL freeze from the placed standard-cell area at 52%
 utilization: the die is 4,282.56 x 1,073.52 um. The macros' halos and the
 block's edge keep 10 um clear.
+
+Each signal pin is one rectangle that touches its edge, 0.20 um wide and
+0.72 um deep, on Metal2 on the north and south edges and on Metal3 on the west
+edge. The table gives the centres along the edge, in um from the die's lower
+left corner, as placed in the final layout of the release build and read
+back from its abstract.
+No pin lies on the east edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge, layer
+     - ports
+     - pins
+     - x or y (um)
+   * - north, Metal2
+     - ``comp_tdata[31:0]``
+     - 32
+     - 1,890.72 to 1,921.44
+   * - 
+     - ``comp_tuser[3:0]``, ``comp_tvalid``, ``comp_tlast``, ``comp_tready``
+     - 7
+     - 1,913.76 to 1,976.16
+   * - 
+     - ``loc_tdata[15:0]``
+     - 16
+     - 1,984.80 to 2,000.16
+   * - 
+     - ``loc_tuser[3:0]``, ``loc_tvalid``, ``loc_tlast``, ``loc_tready``
+     - 7
+     - 1,979.04 to 2,002.08
+   * - south, Metal2
+     - ``res_tuser[2:0]``
+     - 3
+     - 1,793.76 to 1,828.32
+   * - 
+     - ``soft_tvalid``, ``soft_tready``, ``soft_tuser``, ``soft_tlast``
+     - 4
+     - 2,010.72 to 2,023.20
+   * - 
+     - ``soft_tdata[15:0]``
+     - 16
+     - 2,119.20 to 2,142.24
+   * - 
+     - ``res_tready``, ``res_tvalid``, ``res_tlast``
+     - 3
+     - 2,266.08 to 2,391.84
+   * - 
+     - ``res_tdata[23:0]``
+     - 24
+     - 2,613.60 to 2,712.48
+   * - west, Metal3
+     - ``scan_in[9:0]``, ``scan_en``
+     - 11
+     - 358.26 to 712.74
+   * - 
+     - ``clk``
+     - 1
+     - 565.74
+   * - 
+     - ``scan_out[9:0]``
+     - 10
+     - 584.22 to 595.14
+   * - 
+     - ``apb_pwdata[31:0]``, ``apb_pwrite``
+     - 33
+     - 606.90 to 648.06
+   * - 
+     - ``pclk``
+     - 1
+     - 618.66
+   * - 
+     - ``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr``
+     - 34
+     - 620.34 to 683.34
+   * - 
+     - ``rst_n``, ``test_mode``, ``presetn``
+     - 3
+     - 653.10 to 658.14
+   * - 
+     - ``apb_paddr[11:0]``, ``apb_psel``, ``apb_penable``
+     - 14
+     - 637.98 to 715.26
+
+Groups on the same edge interleave where their ranges overlap. The position
+of every pin is in the DEF and the abstract, and ``make read-views`` lists
+them by bus.
 
 Clocks and resets
 -----------------
@@ -39,18 +129,55 @@ Clocks and resets
 Port budgets count from the mean clock arrival at the block's registers, so
 the chip's clock tree should deliver ``clk`` and ``pclk`` to the block's clock
 pins with the latency the chip's other registers see, less the block's own
-insertion delay (reported with the timing model).
+insertion delay. The table gives that delay in the final layout, from the
+clock pin to the registers' clock pins with extracted wires. The columns
+headed "from an ideal edge" are measured as the timing models see the pin
+(with no driver and zero slew); the others come from ``make clock-report``,
+which times the pin driven by ``sg13g2_buf_4`` as the block's sign-off does
+and adds about 0.25 ns for ``clk`` at the slow corner. The macros' clock
+arrives 0.29 to 0.76 ns ahead of their registers, by design.
+
+.. list-table:: insertion delay in ns
+   :header-rows: 1
+
+   * - corner
+     - ``clk`` registers, range and mean
+     - ``clk`` mean from an ideal edge
+     - ``pclk`` registers, range and mean
+     - ``pclk`` mean from an ideal edge
+   * - slow_1p08V_125C
+     - 3.152 to 3.439, 3.309
+     - 3.061
+     - 0.600 to 0.635, 0.624
+     - 0.441
+   * - typ_1p20V_25C
+     - 2.034 to 2.218, 2.137
+     - 1.975
+     - 0.383 to 0.404, 0.398
+     - 0.284
+   * - fast_1p32V_m40C
+     - 1.408 to 1.531, 1.478
+     - 1.366
+     - 0.257 to 0.270, 0.265
+     - 0.196
+
+``clk`` reaches 9,359 registers and ``pclk`` 88. The timing models carry the
+tree as the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of each
+clock pin, as a function of the pin's slew.
 
 ``rst_n`` and ``presetn`` may be asserted at any time, asynchronously, and must
-be held low for at least four cycles of both ``clk`` and ``pclk``. Each is
-released inside the block through a synchronizer. Either reset alone leaves the
-other domain running (see *Seixal-PCC interface*, section *Resets*).
+be held low for at least four cycles of both ``clk`` and ``pclk``, which is
+80 ns with ``pclk`` at 50 MHz and 160 ns with both clocks at 25 MHz. Each is
+released inside the block through a synchronizer, which ``test_mode``
+bypasses. Either reset alone leaves the other domain running (see *Seixal-PCC
+interface*, section *Resets*).
 
 Input and output budgets
 ------------------------
 
-Inputs are assumed driven by ``sg13g2_buf_4`` and outputs loaded with 20 fF.
-Each budget applies to both directions of its interface.
+The block's sign-off assumes inputs driven by ``sg13g2_buf_4`` and outputs
+loaded with 20 fF; the hand-off views leave both to the chip. Each budget
+applies to both directions of its interface.
 
 .. list-table::
    :header-rows: 1
@@ -99,32 +226,145 @@ Power
 -----
 
 VDD and VSS enter through five TopMetal1 straps a rail, spread along the
-length; the chip's TopMetal2 straps are to land on them with vias. The block's
-static IR drop is held within 2% of the supply from those straps at 1.25 times
-the power of back-to-back re-estimation passes. The chip's own drop down to
-the straps adds to it, so the chip's share must be budgeted separately.
+length. Each strap is 10.00 um wide and runs from y = 11.12 um to
+1,062.40 um (VDD) or 1,063.34 um (VSS); the straps are the abstract's supply
+pins. The chip's TopMetal2 straps are to land on them with TopVia2 arrays
+centred at y = 536.76 um and the x of the table, the points from which the
+block's drop is analysed.
+
+.. list-table:: supply taps, strap centres in um
+   :header-rows: 1
+
+   * - rail
+     - x of the five taps
+   * - VDD
+     - 647.22, 1,496.74, 2,346.26, 3,195.78, 4,045.30
+   * - VSS
+     - 222.46, 1,071.98, 1,921.50, 2,771.02, 3,620.54
+
+The specification limits the static drop to 1.6% of the supply at the
+workload's power (2% at 1.25 times that power). At the whole sign-off of run
+``signoff_third`` the block's own drop, from the taps to the cells, was
+0.502% (6.0 mV) at 74.2 mW over back-to-back passes at the typical corner,
+and 0.545% (6.5 mV) at 77.7 mW with BIST running. The block thus takes about
+a third of the budget. The
+chip's drop down to the taps adds to it, so a chip that holds the whole path
+to the same 1.6% leaves its own grid 1.0% of the supply (12 mV at 1.20 V).
 
 Test
 ----
 
 In scan mode ``test_mode`` is 1, which bypasses the reset synchronizers, and
-``scan_en`` selects shift. Every flip-flop is an ``sg13g2_sdfrbp_1`` on one of
-ten chains: chains 0 to 8 on ``clk`` and chain 9 on ``pclk``, with ``scan_in``
-and ``scan_out`` bit n for chain n. The clock gates are transparent while
-``scan_en`` is 1. Shift runs at up to 25 MHz on both clocks.
+``scan_en`` selects shift. Every flip-flop is a scan flip-flop on one of ten
+chains, with ``scan_in[n]`` and ``scan_out[n]`` for chain n. In the release
+build 8,029 of the 9,447 are ``sg13g2_sdfrbp_1`` and 1,418 were upsized to
+``sg13g2_sdfrbp_2`` by the repair after clock-tree synthesis. The clock
+gates are transparent while ``scan_en`` is 1. Shift runs at up to 25 MHz on
+both clocks. The chains of the release build's final layout are:
 
-Memory test is run from APB: write ``BIST_CTRL`` bit 0, poll ``BIST_STATUS``
-until done (bit 17), and read the fail flags in bits 13 to 0. A run takes
-about 10,250 cycles of ``clk`` after any pass under way has ended, and tests
-all fourteen macros in parallel. A test pattern can inject a fault into one
-macro through ``BIST_CTRL`` bits 8 and 15 to 12 to check the path to the
-tester.
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flip-flops each
+     - ports
+   * - 0 to 7
+     - ``clk``
+     - 1,040
+     - ``scan_in[7:0]``, ``scan_out[7:0]``
+   * - 8
+     - ``clk``
+     - 1,039
+     - ``scan_in[8]``, ``scan_out[8]``
+   * - 9
+     - ``pclk``
+     - 88
+     - ``scan_in[9]``, ``scan_out[9]``
+
+The stitch rebalances the chains when the layout is rebuilt; the lengths of a
+build are in its ``reports/scan_chains.txt``.
+
+Memory test is run from APB. Write 1 to ``BIST_CTRL`` (bit 0), poll
+``BIST_STATUS`` until done (bit 17), and read the fail flags in bits 13 to 0,
+one a macro. All fourteen macros are tested in parallel, after any pass under
+way has ended. On the release build's final netlist a run took 10,256 cycles
+of ``clk`` from the start write to the read that returned done, about 103 us
+at 100 MHz. A test pattern can inject a fault into one macro through
+``BIST_CTRL`` bits 8 and 15 to 12 to check the path to the tester. The macros
+are numbered as in *Seixal-PCC interface*, section *Memory test*: 0 to 7
+(composite) on the north row, 8 to 13 (local and soft) on the south row.
 
 Hand-off views
 --------------
 
-``make handoff`` builds the GDS, the LEF abstract, Liberty timing models for
-the slow, typical and fast corners (each written in a session of its own from
-an SDC without driving-cell lines), the final netlist, SPEF and the SDC of
-each mode. Figures that rest on the SRAM's Liberty alone are estimates: the
-macros have no extracted view.
+Chip integration takes the filled GDS, the abstract, the timing models, the
+final netlists, the SPEF and the SDC of each mode. ``make handoff`` builds
+them from the routed layout and reads each back (``make read-views``), and
+runs the memory test on the final netlist (``make bist-sim``). The views are
+written to ``views/`` in the results folder, each corner in a layout-tool
+session of its own with only that corner loaded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - made from
+     - corner and mode
+     - leaves out
+   * - layout
+     - ``final.gds``
+     - the final DEF, streamed with the cells' and macro's GDS, then density
+       fill on Activ and Metal1 to TopMetal1
+     - 
+     - TopVia2 and TopMetal2
+   * - abstract
+     - ``pcc_top.lef``
+     - the routed layout, every layer in use blocked over the whole die
+     - 
+     - all shapes inside the block, which are obstructions on Metal1 to
+       TopMetal1; nothing on TopMetal2
+   * - timing models
+     - ``pcc_top_func_slow_1p08V_125C.lib``, ``_typ_1p20V_25C.lib``,
+       ``_fast_1p32V_m40C.lib``; ``pcc_top_shift_slow_1p08V_125C.lib``,
+       ``_fast_1p32V_m40C.lib``
+     - the routed netlist, the SPEF and the mode's constraints without drive
+       and load
+     - func at the three corners, shift at slow and fast
+     - the ports' drivers and loads; exceptions that end on a clock, so the
+       crossings between ``clk`` and ``pclk`` are not bounded in the model
+   * - netlists
+     - ``pcc_top.v``, ``pcc_top_power.v``
+     - the routed layout; the second with VDD and VSS
+     - 
+     - 
+   * - parasitics
+     - ``pcc_top.spef``
+     - extraction of the routed layout with the kit's rules
+     - nominal wires
+     - 
+   * - constraints
+     - ``pcc_top_func.sdc``, ``pcc_top_bist.sdc``, ``pcc_top_shift.sdc``
+     - each mode's constraints without drive and load, as read at the slow
+       corner with the tree built
+     - func, bist, shift
+     - the ports' drivers and loads
+
+The kit has one RC corner: its OpenRCX rules hold a single, nominal model.
+The SPEF and every timing model therefore use nominal wires, and the slow and
+fast models differ from each other in the cells and the macro alone.
+
+The models' constraints and delays are referred to the clock pin, while the
+port budgets count from the mean register arrival. With the chip's registers
+clocked at that arrival (the "ideal edge" columns of *Clocks and resets*),
+the ports read back, an input and an output of each interface, meet their
+budgets at every corner with at least 2.21 ns of setup and 0.14 ns of hold
+to spare in the release build. Because the models drop the crossing bounds,
+the APB inputs carry setup and hold arcs to ``clk`` as well as to ``pclk``;
+the chip must treat ``clk`` and ``pclk`` as asynchronous at these ports, as
+the block's own constraints do. No model is written for the bist mode, whose
+port constraints equal those of func.
+
+Figures that rest on the SRAM's Liberty alone are estimates: the macros have
+no extracted view.

@@ -1,6 +1,6 @@
 SPARES_DB ?= 3_5_spares.odb
 
-.PHONY: spares cts global-route route final views check-spares check-spares-bad clock-report route-image
+.PHONY: spares cts global-route route final views check-spares check-spares-bad clock-report route-image layout-picture
 
 spares: $(RESULTS)/3_5_spares.odb check-spares
 
@@ -93,3 +93,7 @@ route-image: $(RESULTS)/5_3_detail_route.odb
 	    $(OPENROAD) -no_init -no_splash -exit scripts/congestion_image.tcl > $(LOGS)/congestion_image.log 2>&1 \
 	    || { tail -n 20 $(LOGS)/congestion_image.log; exit 1; }
 	@echo "image: $(RESULTS)/5_3_detail_route.png $(RESULTS)/5_1_global_route_congestion.png"
+
+# the README's picture: the routed layout, 1000 pixels wide
+layout-picture: route-image
+	convert $(RESULTS)/5_3_detail_route.png -resize 1000x -colors 256 PNG8:doc/layout.png

@@ -100,3 +100,23 @@ file named in the first column.
      - 1 rule (TM2.c, pending); LVS clean
      - 58,454
      - 4,262 x 1,051
+   * - clock_tree_leaves
+     - 4
+     - global route, and sign-off's slack, electrical and clocks checks
+     - +1.589
+     - 0.0
+     - +0.085 (fast)
+     - 
+     - 
+     - 58,423
+     - 4,262 x 1,051
+   * - signoff_third
+     - 4
+     - whole sign-off from a clean checkout (``make signoff``), SIGNOFF PASS
+     - +1.589
+     - 0.0
+     - +0.085 (fast)
+     - 2 edges over adjusted capacity
+     - 0 in the main decks; LVS clean
+     - 58,423
+     - 4,262 x 1,051

@@ -7,16 +7,16 @@ pcc,bench_pass0_cycles,20793
 pcc,bench_pass_cycles,29285
 pcc,bench_passes_per_frame,2
 pcc,bench_turnaround_cycles,9049
-pcc,cell_area_um2,1.38779e+06
+pcc,cell_area_um2,1.35232e+06
 pcc,core_area_um2,4.4791e+06
 pcc,die_area_um2,4.59741e+06
 pcc,excepted_endpoints,24856
 pcc,exceptions,13
-pcc,hold_slack_ns,0.08703
+pcc,hold_slack_ns,0.084525
 pcc,max_delays_ns,50
 pcc,period_ns,10
-pcc,power_mw,82.0097
-pcc,setup_slack_ns,1.52974
-pcc,synth_cells,61893
+pcc,power_mw,74.1646
+pcc,setup_slack_ns,1.58871
+pcc,synth_cells,61857
 pcc,timed_endpoints,76449
-pcc,wire_length_um,4.73686e+06
+pcc,wire_length_um,4.74882e+06
