@@ -738,7 +738,8 @@ until it has seen the request low. The response data register is reset by
 Test
 ----
 
-Every flip-flop is a scan flip-flop (``sg13g2_sdfrbp_1``) on one of ten chains,
+Every flip-flop is a scan flip-flop (``sg13g2_sdfrbp_1``, or ``sg13g2_sdfrbp_2``
+where repair sizes it up) on one of ten chains,
 nine on ``clk`` and one on ``pclk``, with ports ``scan_in[9:0]`` and
 ``scan_out[9:0]``. The scan ports are declared in the RTL, with ``scan_out``
 tied low there; scan is inserted after the floorplan and stitched by location
@@ -807,3 +808,28 @@ input, with the ``soft_`` and ``res_`` pins on its edge. The lanes run along the
 central channel, half on each side of the centre, with the solver and
 sequencer beside the hub. The APB slave, the BIST controller and the clock and
 reset entry sit at the west end of the channel.
+
+Power and clock
+---------------
+
+VDD and VSS enter from the chip's TopMetal2 straps through five taps each,
+spread along the length. The block's TopMetal1 carries them as vertical straps
+10 um wide, alternating VDD and VSS, at the tap positions of *Seixal-PCC
+integration notes*. Metal5 straps 4 um wide at a 40 um pitch run the full
+length, over the macros too, and carry the current along it. Metal4 straps
+1.6 um wide at a 60 um pitch join them to the Metal1 rails of the rows, and
+each macro's Metal4 pins ``VDD!``, ``VDDARRAY!`` and ``VSS!`` join the Metal5
+straps above it. The static drop is at most 1.6% at the workload's power,
+which is 2% at 1.25 times that power, and the drop with BIST activity is
+reported beside it.
+
+``clk`` enters at the west edge and runs as a spine of ``sg13g2_buf_16`` along
+the middle of the channel, buffered at most every 450 um, that halves four
+times to sixteen taps about 266 um apart. Each register and clock gate joins
+the tap above it. Below each tap, and below each clock gate, a tree of
+clusters of at most eight registers is built, with ``sg13g2_buf_4`` at the
+leaves because the kit's fanout limit of 8 binds clocks too. The taps are then
+padded with buffers to the latest of them. Each macro's clock comes from its
+own buffer at its pin edge, fed from the third level of the spine and padded
+so that it arrives about 0.7 ns ahead of the macro's read and write registers.
+``pclk`` serves only the west end and gets an ordinary tree.
