@@ -5,8 +5,8 @@ The plan was reviewed three times before and during implementation, each time
 by reviewers who had no part in it and were given only the requirements and
 the plan. Each row is a fault that was shown with a failing case, the fix that
 was made, and the test or run that covers it. Runs named ``test=...`` are runs
-of the top-level testbench, and ``signoff_third`` is the next whole sign-off of
-the layout.
+of the top-level testbench, and ``signoff_third`` is the whole sign-off of the
+release build (``runs/signoff_third.rst``), which passed.
 
 First review of the plan
 ------------------------
@@ -64,7 +64,8 @@ First review of the plan
      - serious
      - south row keeps macros at the ends only; per-region density budgets
        of at most 60% at the start
-     - signoff_third, per-region utilization report
+     - signoff_third, per-region utilization report at placement and
+       clock_tree_leaves after the tree and repair
    * - scan_en held by case analysis is never timed along 3.7 mm
      - serious
      - scan_en is a timed input in shift mode
