@@ -120,3 +120,23 @@ file named in the first column.
      - 0 in the main decks; LVS clean
      - 58,423
      - 4,262 x 1,051
+   * - release_1_0
+     - 4
+     - release run on the build of ``signoff_third``, SIGNOFF PASS
+     - +1.589
+     - 0.0
+     - +0.085 (fast)
+     - 2 edges over adjusted capacity
+     - 0 in the main decks; LVS clean
+     - 58,423
+     - 4,262 x 1,051
+   * - decks_extra
+     - 4
+     - DRC with the kit's extra rules on the release GDS
+     - 
+     - 
+     - 
+     - 
+     - 0 in the main decks and five groups of extra rules; one group open
+     - 58,423
+     - 4,262 x 1,051
