@@ -137,6 +137,6 @@ file named in the first column.
      - 
      - 
      - 
-     - 0 in the main decks and five groups of extra rules; one group open
+     - 0 in the main decks and all six groups of extra rules
      - 58,423
      - 4,262 x 1,051

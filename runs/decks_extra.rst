@@ -8,7 +8,8 @@ checked with the kit's extra rules as well as the main decks, by
 
     signoff run signoff/pcc_extra.toml -j 4 --only drc --out build/signoff/extra
 
-started as soon as the GDS was written, beside the whole sign-off. The
+started as soon as the GDS was written, beside the whole sign-off and the
+release run. The
 configuration equals ``signoff/pcc.toml`` in what it reads, with
 ``[decks] extra_rules = true``. Sign-off splits the extra rules into six
 groups, each a KLayout run on one core.
@@ -36,12 +37,18 @@ groups, each a KLayout run on one core.
    * - extra rules, group 0
      - front end and devices, with the Activ and GatPoly fill rules
        (``AFil``, ``GFil``)
-     - not ended after 110 minutes
-     - not known
+     - 114 minutes
+     - 0
 
-The metal fill is clean under the kit's extra rules in this run. The Activ
-and GatPoly fill rules lie in group 0, which had not ended, and the run had
-not given its verdict when this record was written: group 0 is open, and no
-DRC check with the extra rules is claimed as passed. On a copy holding only
-the fill layers, the same extra rules found no marker on the Activ fill
-(``runs/fill_rules.rst``).
+Verdict of the DRC check (the run took 126 minutes)::
+
+    PASS  drc          3 of 3 items passed, 7563 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_1024x32_c2_bm_bist (the kit's)
+            note: density was not checked
+
+The release GDS is clean under every rule of the kit's main and extra decks,
+the fill rules among them. The macros are black boxes, as in every DRC run
+of the kit's SRAM. Density is given by ``make check-density``
+(``runs/signoff_third.rst``). The first run with the extra rules, before the
+fill was remade, had found thousands of fill slivers
+(``runs/signoff_first.rst``); this run found none.
