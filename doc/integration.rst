@@ -301,6 +301,7 @@ Hand-off views
 Chip integration takes the filled GDS, the abstract, the timing models, the
 final netlists, the SPEF and the SDC of each mode. ``make handoff`` builds
 them from the routed layout and reads each back (``make read-views``), and
+routes a stand-in chip to the abstract's pins (``make route-abstract``), and
 runs the memory test on the final netlist (``make bist-sim``). The views are
 written to ``views/`` in the results folder, each corner in a layout-tool
 session of its own with only that corner loaded.
@@ -365,6 +366,11 @@ the APB inputs carry setup and hold arcs to ``clk`` as well as to ``pclk``;
 the chip must treat ``clk`` and ``pclk`` as asynchronous at these ports, as
 the block's own constraints do. No model is written for the bist mode, whose
 port constraints equal those of func.
+
+Because the abstract blocks every layer over the whole block, the chip's
+router reaches each pin along the pin's own layer from outside the edge. A
+routing trial of the abstract in a die of its own (``make route-abstract``)
+connected all 219 signal pins with no routing violation.
 
 Figures that rest on the SRAM's Liberty alone are estimates: the macros have
 no extracted view.

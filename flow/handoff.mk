@@ -1,7 +1,7 @@
 STA ?= sta
 READBACK := $(RESULTS)/readback
 
-.PHONY: read-views read-views-bad bist-sim bist-sim-bad
+.PHONY: read-views read-views-bad route-abstract route-abstract-bad bist-sim bist-sim-bad
 
 # each view read back once: the abstract, both netlists, the SPEF and each
 # mode's SDC in the layout tool, each timing model in OpenSTA behind a wrapper
@@ -56,6 +56,29 @@ read-views-bad:
 	    grep -q "FAIL comp_tdata\[0\] has no max arc on clk" $(LOGS)/read_models_bad.log \
 	        || { echo "read-views-bad: the model check missed the wrong clock"; exit 1; }
 	@echo "read-views-bad: both checks failed, as they must"
+
+# the abstract as a chip's router sees it: the block placed in a die of its
+# own, one chip port on the die edge nearest each pin, every net routed
+ROUTE_ABSTRACT = TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) SITE=$(SITE) TOP=$(TOP) $(PNR) scripts/route_abstract.tcl
+
+route-abstract: $(RESULTS)/views/$(TOP).lef
+	@mkdir -p $(LOGS)
+	@ABSTRACT=$< WORK=$(READBACK)/route $(ROUTE_ABSTRACT) > $(LOGS)/route_abstract.log 2>&1; \
+	    status=$$?; grep -h "abstract route" $(LOGS)/route_abstract.log; \
+	    grep -q "^check abstract route: [0-9]* failures" $(LOGS)/route_abstract.log \
+	        || { echo "route-abstract: stopped early, see $(LOGS)/route_abstract.log"; status=1; }; \
+	    exit $$status
+
+# the router must fail to reach a pin drawn inside the abstract
+route-abstract-bad: $(RESULTS)/views/$(TOP).lef
+	@mkdir -p $(LOGS) $(READBACK)
+	@sed -f tests/cases/abstract_bad.sed $< > $(READBACK)/abstract_bad.lef
+	@ABSTRACT=$(READBACK)/abstract_bad.lef WORK=$(READBACK)/route_bad $(ROUTE_ABSTRACT) > $(LOGS)/route_abstract_bad.log 2>&1; \
+	    status=$$?; grep -h "abstract route" $(LOGS)/route_abstract_bad.log; \
+	    if [ $$status -eq 0 ]; then echo "route-abstract-bad: the chip's route reached a buried pin"; exit 1; fi; \
+	    grep -q "^check abstract route: [1-9][0-9]* failures" $(LOGS)/route_abstract_bad.log \
+	        || { echo "route-abstract-bad: the trial stopped before its verdict"; exit 1; }; \
+	    echo "route-abstract-bad: the trial failed, as it must"
 
 # memory test on the final netlist: start from APB, every macro in parallel,
 # then a stuck read bit on a composite macro of the north row and on a local

@@ -8,9 +8,9 @@ of commit ``ab19b3d`` (``6_1_fill.odb`` and ``final.def``, die 4,282.56 x
 them with ``make views`` in six layout-tool sessions of one corner each and
 reads them back once with ``make read-views``. Going by the times of the
 files, the views took about 55 s and the read-back about 9 s. The thread
-count is not in the build's logs. The views were written once, so whether a
-second run writes every file again byte for byte was not checked on this
-build.
+count is not in the build's logs. A second ``make views`` on the same build,
+at eight threads, wrote all twelve files again byte for byte (compared with
+``cmp``), and ``make read-views`` on them gave the figures below again.
 
 Each corner's timing model was written in a session that loaded that corner
 alone, from the mode's view constraints (``constraints/func_view.sdc`` or
@@ -203,16 +203,42 @@ scripts ``tests/cases/abstract_bad.sed`` and ``model_wrong_clock.sed``. The
 abstract with ``comp_tdata[0]`` moved 72 um inside the north edge and a
 TopMetal2 obstruction failed three ways (position against the DEF, no edge,
 TopMetal2 in use). The model whose clk arcs name pclk failed with 16 missing
-arcs on clk. Both ended as failures, as they must. This was run on the
-layout before the clock-tree change and was not repeated on the release
-build.
+arcs on clk. Both ended as failures, as they must, first on the layout before the
+clock-tree change and again on the release build's views, with the same
+failing lines.
+
+Routing trial of the abstract
+-----------------------------
+
+The abstract covers the whole block on every layer from Metal1 to
+TopMetal1, pins included, so a chip's router can reach a pin only along its
+own layer from outside the edge. ``make route-abstract`` runs
+``scripts/route_abstract.tcl`` in the layout tool. It reads the kit's LEFs and
+the abstract, links a stand-in chip netlist with one port for each signal pin,
+places the block at 60 um inside a die of its own, puts each chip port on the
+die edge nearest its pin, on the pin's layer and with the pin's size, and
+routes every net with the global and detailed router on Metal2 to Metal5. A
+net passes when one of its wire shapes or vias overlaps the block pin on the
+pin's layer.
+
+::
+
+    abstract route: pins by edge west 107 north 62 south 50
+    abstract route: 219 nets, 0 routing violations
+    check abstract route: 0 failures
+
+All 219 nets reached their pins with no routing violation, about 60 um of
+wire each. On the broken abstract of ``tests/cases/abstract_bad.sed``, with
+``comp_tdata[0]`` drawn 72 um inside the north edge, global routing stopped
+(GRT-0116, no track into the obstruction) and the trial failed, as it must
+(``make route-abstract-bad``). Both were run on the release build's views.
 
 Not checked
 -----------
 
-* No chip-level placement or routing has read the abstract. Whether the
-  chip's router reaches the signal pins through the whole-die obstructions
-  on Metal2 and Metal3 is untried.
+* The routing trial reaches each pin straight from the edge. A chip's
+  placement, its own blockages beside the block and its power straps on
+  TopMetal2 were not modelled.
 * The models drop exceptions with ``-to`` (the layout tool warns of it as
   it writes each model): the bounds on the crossings between clk and pclk
   are not in them, and the APB inputs carry setup and hold arcs to clk as
