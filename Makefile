@@ -21,7 +21,7 @@ define layout_stage
 endef
 
 .PHONY: synth floorplan place ci-flow ci-flow-bad flow-checks cells report-regions check-floorplan check-floorplan-bad image timing versions \
-	ci ci-function ci-early equiv equiv-bad scan-sim scan-sim-bad xsim xsim-bad handoff signoff bist-ir
+	ci ci-function ci-early equiv equiv-final equiv-bad scan-sim scan-sim-bad xsim xsim-bad handoff signoff bist-ir
 
 synth: $(SYNTH_NETLIST)
 
@@ -142,14 +142,19 @@ ci-early: $(RESULTS)/3_2_scan_stitch.odb
 CLOCK_PORTS := $(shell $(PYTHON) -c 'import json; print(" ".join(c["port"] for c in json.load(open("design.json"))["clocks"]))')
 
 EQUIV_DIR ?= $(RESULTS)/equiv
+EQUIV_STAGE ?= 3_2_scan_stitch
 
-equiv: $(RESULTS)/3_2_scan_stitch.odb scripts/write_netlist.tcl
+equiv: $(RESULTS)/$(EQUIV_STAGE).odb scripts/write_netlist.tcl
 	@mkdir -p $(LOGS) $(EQUIV_DIR)
 	@STAGE_IN=$< NETLIST=$(EQUIV_DIR)/stitched.v NETLIST_COPY=$(EQUIV_DIR)/netlist.v DESIGN_EDIT=$(EQUIV_EDIT) \
 	    REMOVED_PORTS=scan_out $(PNR) scripts/write_netlist.tcl > $(EQUIV_DIR)/write_netlist.log 2>&1 \
 	    || { tail -n 20 $(EQUIV_DIR)/write_netlist.log; exit 1; }
 	@CLOCK_PORTS="$(CLOCK_PORTS)" HELD_INPUTS="$(SCAN_ENABLE)=0" REMOVED_PORTS=scan_out \
 	    $(EQUIV_CHECK) $(RESULTS) $(EQUIV_DIR)/netlist.v
+
+# the routed and filled netlist against the RTL, multipliers included
+equiv-final: $(RESULTS)/6_1_fill.odb
+	@$(MAKE) --no-print-directory equiv EQUIV_STAGE=6_1_fill EQUIV_DIR=$(RESULTS)/equiv_final
 
 # the check must find the difference, not merely give no answer
 equiv-bad: $(RESULTS)/3_2_scan_stitch.odb
@@ -210,7 +215,7 @@ xsim-bad: $(RESULTS)/sim/unreset_control.v
 # hand-off views and the whole sign-off, with the project's own checks on the final layout
 handoff: final views read-views route-abstract bist-sim
 
-SIGNOFF_OWN := check-floorplan check-spares check-density clock-report scan-sim xsim bist-ir
+SIGNOFF_OWN := check-floorplan check-spares check-density clock-report scan-sim xsim equiv-final bist-ir
 
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=

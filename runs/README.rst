@@ -140,3 +140,14 @@ file named in the first column.
      - 0 in the main decks and all six groups of extra rules
      - 58,423
      - 4,262 x 1,051
+   * - equiv_final
+     - 4
+     - equivalence of the release build's final netlist to the RTL,
+       EQUIVALENT
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 58,423
+     - 4,262 x 1,051
