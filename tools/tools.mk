@@ -26,3 +26,9 @@ EQUIV_CHECK = SYNTH_TOOL=$(SYNTH_TOOL) EQUIV_TOOL=$(EQUIV_TOOL) EQUIV_THREADS=$(
 
 # gate-level simulation from X, with the kit's models and no timing
 GATE_SIM = $(SIM_TOOL) sim -nospecify -DFUNCTIONAL --top
+
+# gate-level simulation with SDF delays: negative limits act, and a violation
+# sets the flop to X and is listed in the report $(1)
+SIM_THREADS ?= 4
+TIMED_SIM = $(SIM_TOOL) sim +neg_tchk -tchk_xgen -tchk_report $(1) --threads $(SIM_THREADS) --top
+TIMED_SIM_CHECK = tools/timed_sim_check.sh
