@@ -1,7 +1,7 @@
 STA ?= sta
 READBACK := $(RESULTS)/readback
 
-.PHONY: read-views read-views-bad route-abstract route-abstract-bad bist-sim bist-sim-bad
+.PHONY: read-views read-views-bad route-abstract route-abstract-bad bist-sim bist-sim-bad bist-sim-timed bist-sim-timed-bad
 
 # each view read back once: the abstract, both netlists, the SPEF and each
 # mode's SDC in the layout tool, each timing model in OpenSTA behind a wrapper
@@ -117,3 +117,70 @@ bist-sim-bad: $(RESULTS)/sim/bist_data_cut.v $(RESULTS)/final.def
 	    grep -q "^bist: run clean macro 5 .* flag 1 expected 0 MISMATCH" $(BIST_BAD_LOG) \
 	        || { echo "bist-sim-bad: the simulation missed macro 5"; exit 1; }; \
 	    echo "bist-sim-bad: the simulation failed, as it must"
+
+# the same memory test with the routed layout's delays at the slow and the
+# fast corner, each corner's SDF written in a layout session of its own
+SDF_DIR = $(RESULTS)/sdf
+BIST_SPEF ?= $(RESULTS)/views/$(TOP).spef
+BIST_TIMED_CORNERS ?= slow:MAXIMUM fast:MINIMUM
+BIST_TIMED_SDF = $(foreach run,$(BIST_TIMED_CORNERS),$(SDF_DIR)/bist_$(firstword $(subst :, ,$(run))).sdf)
+
+$(SDF_DIR)/$(TOP)_%.sdf: $(BIST_DB) $(BIST_SPEF) scripts/write_sdf.tcl
+	@mkdir -p $(LOGS) $(SDF_DIR)
+	@CORNER=$* STAGE_IN=$< SPEF=$(BIST_SPEF) SDF=$@ \
+	    $(PNR) scripts/write_sdf.tcl > $(LOGS)/write_sdf_$*.log 2>&1 || { tail -n 20 $(LOGS)/write_sdf_$*.log; exit 1; }
+
+.PRECIOUS: $(SDF_DIR)/$(TOP)_%.sdf
+
+$(SDF_DIR)/bist_%.sdf: $(SDF_DIR)/$(TOP)_%.sdf scripts/sdf_bist_read.sed
+	@sed -f scripts/sdf_bist_read.sed $< > $@
+
+# VALUES, SDF, NAME, PLUSARGS: the bench with delays, setting status from the
+# bench and timing from the timing checks. The checks count from the release
+# of the resets, because unreset flops that settle from X just before the
+# first clock edges may violate.
+define timed_bist
+start=$$(date +%s); \
+	$(call TIMED_SIM,$(LOGS)/bist_timing_$(3).txt) bist_gate_tb $(CELL_MODELS) $(BIST_NETLIST) scripts/bist_gate_tb.sv \
+	    $(BIST_ROWS) +sdf=$(2) +sdf_values=$(1) $(4) > $(LOGS)/bist_gate_tb_$(3).log 2>&1; \
+	status=$$?; grep -q "^BIST PASS" $(LOGS)/bist_gate_tb_$(3).log || status=1; \
+	echo "bist $(3) $$(( $$(date +%s) - start )) s" | tee -a $(LOGS)/runtime.txt; \
+	grep -h "^[a-z]*: \|PASS\|FAIL" $(LOGS)/bist_gate_tb_$(3).log; \
+	$(TIMED_SIM_CHECK) $(LOGS)/bist_gate_tb_$(3).log $(LOGS)/bist_timing_$(3).txt \
+	    "$$(sed -n 's/^bist: resets released at \([0-9]*\) ps$$/\1/p' $(LOGS)/bist_gate_tb_$(3).log)" \
+	    > $(LOGS)/bist_timing_$(3).log; \
+	timing=$$?; cat $(LOGS)/bist_timing_$(3).log
+endef
+
+bist-sim-timed: $(BIST_NETLIST) $(RESULTS)/final.def $(BIST_TIMED_SDF)
+	@[ $$(echo $(BIST_ROWS) | wc -w) -eq 14 ] || { echo "bist-sim-timed: no row for every macro in $(RESULTS)/final.def"; exit 1; }
+	@failed=0; \
+	for run in $(BIST_TIMED_CORNERS); do \
+	    corner=$${run%:*}; values=$${run#*:}; \
+	    $(call timed_bist,$$values,$(SDF_DIR)/bist_$$corner.sdf,timed_$$corner,+faults=$(BIST_FAULTS) +injects=$(BIST_INJECTS)); \
+	    [ $$status -eq 0 ] && [ $$timing -eq 0 ] || { echo "bist-sim-timed: failed at the $$corner corner"; failed=1; }; \
+	done; \
+	[ $$failed -eq 0 ] || exit 1; \
+	echo "bist-sim-timed: every flag as expected and no timing violation after reset, with $(notdir $(BIST_TIMED_SDF))"
+
+# macro 10's read arcs beyond the clk period, at the slow corner. At 12 ns the
+# data land a cycle late and only its flag may be set. At 10.45 ns they land
+# in the setup window of its read register, and only those flops may violate.
+BIST_LATE_MACRO = 10
+
+bist-sim-timed-bad: $(SDF_DIR)/bist_slow.sdf $(BIST_NETLIST) $(RESULTS)/final.def
+	@sed -f tests/cases/bist_read_late.sed $< > $(SDF_DIR)/read_late.sdf
+	@sed -f tests/cases/bist_read_setup.sed $< > $(SDF_DIR)/read_setup.sdf
+	@$(call timed_bist,MAXIMUM,$(SDF_DIR)/read_late.sdf,read_late); \
+	    if [ $$status -eq 0 ]; then echo "bist-sim-timed-bad: the simulation passed a late read"; exit 1; fi; \
+	    [ $$(grep -c "MISMATCH" $(LOGS)/bist_gate_tb_read_late.log) -eq 1 ] \
+	        && grep -q "^bist: run clean macro $(BIST_LATE_MACRO) .* flag 1 expected 0 MISMATCH" $(LOGS)/bist_gate_tb_read_late.log \
+	        || { echo "bist-sim-timed-bad: the late read did not flag macro $(BIST_LATE_MACRO) alone"; exit 1; }
+	@$(call timed_bist,MAXIMUM,$(SDF_DIR)/read_setup.sdf,read_setup); \
+	    if [ $$timing -eq 0 ]; then echo "bist-sim-timed-bad: the timing checks passed a read inside the setup window"; exit 1; fi; \
+	    grep -q "^timing: [0-9]* [^ ]*setup on .*\.g_sram\[$(BIST_LATE_MACRO)\]\.u_sram\.dout\[" $(LOGS)/bist_timing_read_setup.log \
+	        && ! grep "^timing: [0-9]* [^ ]* on " $(LOGS)/bist_timing_read_setup.log | grep -v "\.g_sram\[$(BIST_LATE_MACRO)\]\.u_sram\.dout\[" \
+	        && [ $$(grep -c "MISMATCH" $(LOGS)/bist_gate_tb_read_setup.log) -eq 1 ] \
+	        && grep -q "^bist: run clean macro $(BIST_LATE_MACRO) .* MISMATCH" $(LOGS)/bist_gate_tb_read_setup.log \
+	        || { echo "bist-sim-timed-bad: the read inside the setup window did not fail on macro $(BIST_LATE_MACRO) alone"; exit 1; }
+	@echo "bist-sim-timed-bad: both late reads failed on macro $(BIST_LATE_MACRO) alone, as they must"

@@ -244,10 +244,33 @@ module bist_gate_tb;
     end
   endtask
 
+  string sdf_file = "";
+  string sdf_values;
+
+  // delays of the routed layout, when +sdf names a file
+  task automatic annotate();
+    int file;
+
+    if (!$value$plusargs("sdf=%s", sdf_file)) begin
+      return;
+    end
+    if (!$value$plusargs("sdf_values=%s", sdf_values) || (sdf_values != "MINIMUM" && sdf_values != "MAXIMUM")) begin
+      $fatal(1, "bist: +sdf needs +sdf_values=MINIMUM or MAXIMUM");
+    end
+    file = $fopen(sdf_file, "r");
+    if (file == 0) begin
+      $fatal(1, "bist: cannot read %s", sdf_file);
+    end
+    $fclose(file);
+    $sdf_annotate(sdf_file, dut, , , sdf_values);
+    $display("bist: %s delays from %s", sdf_values, sdf_file);
+  endtask
+
   initial begin
     logic [31:0] value;
     int          runs;
 
+    annotate();
     for (int index = 0; index < MACROS; index++) begin
       if (!$value$plusargs($sformatf("row%0d=%%s", index), rows[index])) begin
         $fatal(1, "bist: no row for macro %0d", index);
@@ -260,6 +283,9 @@ module bist_gate_tb;
     repeat (8) @(negedge pclk);
     rst_n = 1'b1;
     presetn = 1'b1;
+    if (sdf_file != "") begin
+      $display("bist: resets released at %0d ps", longint'($realtime * 1000));
+    end
     repeat (8) @(negedge pclk);
 
     apb_read(ID, value);
