@@ -290,7 +290,8 @@ Memory test is run from APB. Write 1 to ``BIST_CTRL`` (bit 0), poll
 one a macro. All fourteen macros are tested in parallel, after any pass under
 way has ended. On the release build's final netlist a run took 10,256 cycles
 of ``clk`` from the start write to the read that returned done, about 103 us
-at 100 MHz. A test pattern can inject a fault into one macro through
+at 100 MHz, both without delays and with the layout's delays at the slow and
+fast corners (``make bist-sim-timed``). A test pattern can inject a fault into one macro through
 ``BIST_CTRL`` bits 8 and 15 to 12 to check the path to the tester. The macros
 are numbered as in *Seixal-PCC interface*, section *Memory test*: 0 to 7
 (composite) on the north row, 8 to 13 (local and soft) on the south row.
@@ -302,7 +303,8 @@ Chip integration takes the filled GDS, the abstract, the timing models, the
 final netlists, the SPEF and the SDC of each mode. ``make handoff`` builds
 them from the routed layout and reads each back (``make read-views``), and
 routes a stand-in chip to the abstract's pins (``make route-abstract``), and
-runs the memory test on the final netlist (``make bist-sim``). The views are
+runs the memory test on the final netlist without and with the layout's
+delays (``make bist-sim``, ``make bist-sim-timed``). The views are
 written to ``views/`` in the results folder, each corner in a layout-tool
 session of its own with only that corner loaded.
 

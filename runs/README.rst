@@ -151,3 +151,10 @@ file named in the first column.
      - 
      - 58,423
      - 4,262 x 1,051
+
+Three records cover runs on the release build that are not flow runs and
+have no row: ``views_readback`` (the hand-off views, their read-back and the
+routing trial of the abstract), ``bist_final_netlist`` and ``bist_timed``
+(the memory test on the final netlist, without and with the layout's
+delays). ``fill_rules`` records the density fill's trials on the GDS of
+``signoff_second``.

@@ -2,9 +2,9 @@ Memory test on the final netlist with layout delays
 ===================================================
 
 The memory test of ``bist_final_netlist`` was run again on the same final
-routed netlist (``sim/final.v`` of the release build of commit ``ab19b3d``, sha256
-``d314355e...``), this time with the delays of the routed layout, at the slow
-and the fast corner. The run is ``make bist-sim-timed``, and the untimed
+routed netlist (``sim/final.v`` of the release build of commit ``ab19b3d``,
+sha256 ``d314355e...``), this time with the delays of the routed layout, at
+the slow and the fast corner. The run is ``make bist-sim-timed``, and the untimed
 ``make bist-sim`` is unchanged.
 
 Delays
