@@ -156,5 +156,5 @@ Three records cover runs on the release build that are not flow runs and
 have no row: ``views_readback`` (the hand-off views, their read-back and the
 routing trial of the abstract), ``bist_final_netlist`` and ``bist_timed``
 (the memory test on the final netlist, without and with the layout's
-delays). ``fill_rules`` records the density fill's trials on the GDS of
-``signoff_second``.
+delays). ``fill_rules`` records the density fill's trials on the layout before fill
+that preceded the release build.
