@@ -140,6 +140,17 @@ file named in the first column.
      - 0 in the main decks and all six groups of extra rules
      - 58,423
      - 4,262 x 1,051
+   * - signoff_repeat
+     - 4
+     - whole sign-off from a clean checkout of ``b3fc99b``, SIGNOFF PASS,
+       layout equal to ``signoff_third``
+     - +1.589
+     - 0.0
+     - +0.085 (fast)
+     - 2 edges over adjusted capacity
+     - 0 in the main decks; LVS clean
+     - 58,423
+     - 4,262 x 1,051
    * - equiv_final
      - 4
      - equivalence of the release build's final netlist to the RTL,
