@@ -215,7 +215,7 @@ xsim-bad: $(RESULTS)/sim/unreset_control.v
 # hand-off views and the whole sign-off, with the project's own checks on the final layout
 handoff: final views read-views route-abstract bist-sim bist-sim-timed
 
-SIGNOFF_OWN := check-floorplan check-spares check-density clock-report scan-sim xsim equiv-final bist-ir
+SIGNOFF_OWN := check-floorplan check-spares check-density clock-report scan-sim xsim equiv-final prove-mutants bist-ir
 
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
@@ -240,3 +240,4 @@ versions:
 
 include flow/handoff.mk
 include flow/density.mk
+include flow/mutants.mk

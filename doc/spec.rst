@@ -96,7 +96,7 @@ has a magnitude of at most 128 times the square root of 2 and the pair
 magnitude and no output exceeds 1,448. The four extreme local samples reach
 exactly 1,448. A fault in either limit of the saturation is therefore
 invisible at every output, and the mutant that inverts bit 9 of the negative
-limit is equivalent.
+limit is equivalent. ``make prove-mutants`` proves it so against the RTL.
 
 Interpolator
 ~~~~~~~~~~~~
@@ -246,7 +246,8 @@ That happens only for p, because no entry of R exceeds the largest candidate
 diagonal. The width acts only through its comparison with 22 and 26,
 so a change to the width of a value narrower than 22 bits changes no output.
 The mutant that forces the width of the I part to at least 4 bits is
-equivalent for this reason.
+equivalent for this reason, which ``make prove-mutants`` proves against the
+RTL.
 
 When every candidate diagonal is below 2^21 the solve runs unscaled (S = 0),
 and a composite near full scale clamps p~. A small diagonal also gives a large
