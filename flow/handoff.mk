@@ -123,7 +123,8 @@ bist-sim-bad: $(RESULTS)/sim/bist_data_cut.v $(RESULTS)/final.def
 SDF_DIR = $(RESULTS)/sdf
 BIST_SPEF ?= $(RESULTS)/views/$(TOP).spef
 BIST_TIMED_CORNERS ?= slow:MAXIMUM fast:MINIMUM
-BIST_TIMED_SDF = $(foreach run,$(BIST_TIMED_CORNERS),$(SDF_DIR)/bist_$(firstword $(subst :, ,$(run))).sdf)
+BIST_TIMED_SDF = $(foreach run,$(BIST_TIMED_CORNERS),$(SDF_DIR)/bist_$(firstword $(subst :, ,$(run))).sdf \
+	$(SDF_DIR)/async_$(firstword $(subst :, ,$(run))).sdf)
 
 $(SDF_DIR)/$(TOP)_%.sdf: $(BIST_DB) $(BIST_SPEF) scripts/write_sdf.tcl
 	@mkdir -p $(LOGS) $(SDF_DIR)
@@ -134,6 +135,14 @@ $(SDF_DIR)/$(TOP)_%.sdf: $(BIST_DB) $(BIST_SPEF) scripts/write_sdf.tcl
 
 $(SDF_DIR)/bist_%.sdf: $(SDF_DIR)/$(TOP)_%.sdf scripts/sdf_bist_read.sed
 	@sed -f scripts/sdf_bist_read.sed $< > $@
+
+# pclk at 20.02 ns from 3.1 ns sweeps its phase to clk over every clk period
+# many times in a run, so the SDF for it drops the checks that asynchronous
+# inputs may break at the synchronizers
+BIST_ASYNC_CLOCKS ?= +pclk_half_ps=10010 +pclk_delay_ps=3100
+
+$(SDF_DIR)/async_%.sdf: $(SDF_DIR)/bist_%.sdf scripts/sdf_async.awk
+	@awk -f scripts/sdf_async.awk $< $< > $@
 
 # VALUES, SDF, NAME, PLUSARGS: the bench with delays, setting status from the
 # bench and timing from the timing checks. The checks count from the release
@@ -159,6 +168,8 @@ bist-sim-timed: $(BIST_NETLIST) $(RESULTS)/final.def $(BIST_TIMED_SDF)
 	    corner=$${run%:*}; values=$${run#*:}; \
 	    $(call timed_bist,$$values,$(SDF_DIR)/bist_$$corner.sdf,timed_$$corner,+faults=$(BIST_FAULTS) +injects=$(BIST_INJECTS)); \
 	    [ $$status -eq 0 ] && [ $$timing -eq 0 ] || { echo "bist-sim-timed: failed at the $$corner corner"; failed=1; }; \
+	    $(call timed_bist,$$values,$(SDF_DIR)/async_$$corner.sdf,async_$$corner,+faults=$(BIST_FAULTS) +injects=$(BIST_INJECTS) $(BIST_ASYNC_CLOCKS)); \
+	    [ $$status -eq 0 ] && [ $$timing -eq 0 ] || { echo "bist-sim-timed: failed at the $$corner corner with pclk out of step"; failed=1; }; \
 	done; \
 	[ $$failed -eq 0 ] || exit 1; \
 	echo "bist-sim-timed: every flag as expected and no timing violation after reset, with $(notdir $(BIST_TIMED_SDF))"

@@ -71,7 +71,8 @@ netlist at time 0, and it stops if the file cannot be opened. The SRAM model
 is compiled without ``FUNCTIONAL``, so its specify block is used.
 
 Every timing check of the cells and macros was on, with negative limits and
-with X on a flop that violates. No check was turned off. The run fails on
+with X on a flop that violates. In the runs with ``pclk`` in step no check
+was turned off. The run fails on
 any violation from the release of both resets (160,000 ps) on, on a warning
 about the SDF, and on a violation report that is missing or incomplete. The
 SRAM model's notifier drives nothing, so a violation at a macro pin never
@@ -260,8 +261,9 @@ read back at both corners are those of the untimed run:
 Synchronizers
 -------------
 
-No first-stage flop of a synchronizer violated a check at either corner,
-so none had to be exempted. The bench's ``pclk`` is ``clk`` divided by two,
+With ``pclk`` in step, no first-stage flop of a synchronizer violated a
+check at either corner, so none had to be exempted. The bench's ``pclk`` is
+then ``clk`` divided by two,
 with rising edges together at the ports, so every crossing is seen at one
 phase only. In a separate run with a monitor module that is not kept in the
 project, the asynchronous input of each first stage came no closer to a
@@ -303,6 +305,53 @@ capturing edge than this (ns after the last edge, ns before the next):
 
 The setup, hold, recovery and removal limits of these flops are under
 0.4 ns.
+
+pclk out of step with clk
+-------------------------
+
+``make bist-sim-timed`` then runs every case again at each corner with
+``pclk`` at a period of 20.02 ns, starting 3.1 ns after time 0
+(``+pclk_half_ps=10010 +pclk_delay_ps=3100``). The phase of ``pclk`` to
+``clk`` then moves by 20 ps a ``pclk`` cycle, so over the 5,000 ``pclk``
+cycles of a run it sweeps the whole ``clk`` period ten times, and the
+synchronizers see their inputs change at every phase.
+
+For these runs ``scripts/sdf_async.awk`` drops, from the corner's SDF, the
+checks that an asynchronous input may break: setup and hold of ``D`` on the
+six first stages (``meta``), and recovery and removal of ``RESET_B`` on both
+stages of the three reset synchronizers (``u_core_reset``, ``u_apb_reset``,
+``u_apb.u_clk_run``), 36 checks in all. Every other check stays on. With the
+SDF as written, a clean run at the slow corner reported 15 setup
+violations after reset, all on ``u_apb.u_request_low.meta``, the first at
+3,877,892 ps, which shows that the sweep reaches the synchronizers' windows.
+That run still passed, with X taken into the first stage 15 times.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - runs
+     - ``BIST_STATUS``
+     - cycles from start write to done read
+     - violations after reset
+     - run time
+   * - slow
+     - 6, all as expected
+     - as in step
+     - 10,266 or 10,267
+     - 0
+     - 158 s
+   * - fast
+     - 6, all as expected
+     - as in step
+     - 10,266 or 10,267
+     - 0
+     - 160 s
+
+Each run takes 10 or 11 more ``clk`` cycles than in step, from the slower
+``pclk`` and the phase at which each poll crosses. These runs were made on
+the release build's files with the make target of the commit that added
+them, at four threads.
 
 Bad input
 ---------
@@ -349,8 +398,8 @@ The check failed that run on the warning. That file is not kept as a case.
 Not covered
 -----------
 
-* Only one phase between ``clk`` and ``pclk`` was simulated, and the typical
-  corner was not run.
+* The typical corner was not run. With ``pclk`` out of step, one period
+  (20.02 ns) and start were simulated, and a reset in mid-run was not.
 * Both corners use one SPEF, with no corner of the wiring. Port drive and
   load are ideal, and the bench drives its inputs with no delay.
 * The SRAM model has no path or check on ``A_BIST_EN`` or ``A_DLY``. Its read

@@ -30,7 +30,19 @@ module bist_gate_tb;
   int          errors = 0;
 
   always #5 clk = ~clk;
-  always #10 pclk = ~pclk;
+
+  // pclk at 50 MHz in step with clk, unless +pclk_half_ps and +pclk_delay_ps
+  // set a period and a start that sweep the phase between the two clocks
+  int pclk_half_ps = 10000;
+  int pclk_delay_ps = 0;
+
+  initial begin
+    void'($value$plusargs("pclk_half_ps=%d", pclk_half_ps));
+    void'($value$plusargs("pclk_delay_ps=%d", pclk_delay_ps));
+    #(pclk_delay_ps * 1ps);
+    forever #(pclk_half_ps * 1ps) pclk = ~pclk;
+  end
+
   always @(posedge clk) cycle++;
 
   // streams idle, scan off; only APB moves
