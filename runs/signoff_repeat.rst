@@ -78,3 +78,8 @@ both corners (214 s slow, 148 s fast), and ``bist-sim-timed-bad``,
 ``route-abstract-bad`` and ``read-views-bad`` each failed as they must, in
 7 minutes together. The release run (``--release``) and the DRC with the
 kit's extra rules were not repeated, since the GDS they judged is unchanged.
+
+At commit ``de3fb98``, on the same build, ``make prove-mutants`` proved both
+surviving mutants equivalent and ``prove-mutants-bad`` failed as it must,
+``make bist-sim-timed`` passed at both corners with ``pclk`` in step and out
+of step, and ``make bist-sim`` passed with the changed testbench.
