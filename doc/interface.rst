@@ -270,7 +270,7 @@ the order the master issues them, one at a time.
 * An address that no register occupies, or a write to a read-only register
   other than a counter, completes with ``apb_pslverr`` high and no effect. A
   read returns 0 there.
-* A write to a counter clears it.
+* An access to a counter restarts it (section *Event counters*).
 * ``apb_paddr[1:0]`` is ignored. All of ``apb_paddr[11:2]`` is decoded, so only
   the addresses of the table respond.
 
@@ -291,8 +291,9 @@ ignore writes.
    * - 0x000
      - ``ID``
      - RO
-     - 0x50434301
-     - block identifier
+     - 0x50434302
+     - block identifier; [7:0] is the revision, 2 for release 1.1 (1 for
+       release 1.0)
    * - 0x004
      - ``BIST_CTRL``
      - RW
@@ -388,7 +389,32 @@ ignore writes.
      - 0
      - far-carrier taps h_s[-2] to h_s[2] of the last solve
 
-RC counters saturate at their largest value and are cleared by any write.
+RC registers are the event counters of the next section.
+
+Event counters
+~~~~~~~~~~~~~~
+
+``CNT_STALL``, ``CNT_SOFT_DROP``, ``CNT_TLAST`` (three fields), ``CNT_EDGE``,
+``CNT_FRAME_DROP`` and ``CNT_FRAMES`` count events and saturate at their
+largest value. Each access to a counter's address is served by the ``clk`` side
+in one ``clk`` cycle, the serving cycle, and restarts the counter there:
+
+* A read returns the count as it stood before the serving cycle, and the
+  counter then holds the events of the serving cycle alone (0 or 1, or 0 to 2
+  for ``CNT_SOFT_DROP``). A read of ``CNT_TLAST`` restarts its three fields.
+* A write discards the count, as in release 1.0, and the counter then holds the
+  events of the serving cycle. The write data is ignored.
+
+Across any sequence of normally answered reads of a counter, every event is
+returned exactly once, until the counter saturates. Software that polls a
+counter reads what accumulated since its previous access. Release 1.0 returned
+running totals and was cleared only by a write, which won over an event in its
+cycle; ``ID`` tells the two apart by its revision.
+
+A read whose response is lost because ``presetn`` is asserted after the
+``clk`` side has served it (section *Resets*) has restarted the counter, so
+its count is lost. A read that completes with ``apb_pslverr`` high, because
+the ``clk`` domain is in reset, reaches no counter and restarts nothing.
 
 Frame parameters
 ~~~~~~~~~~~~~~~~
@@ -410,8 +436,16 @@ Where requests meet
    * - a write to a frame parameter in the cycle of a swap
      - the swap copies the value before the write; the new value waits for the
        next swap
+   * - a read of a counter in a cycle where it counts
+     - the read returns the count before that cycle; the counter then holds
+       that cycle's events
    * - a write to a counter in a cycle where it counts
-     - the counter is cleared and that count is lost
+     - the count before that cycle is discarded; the counter then holds that
+       cycle's events
+   * - ``presetn`` after the ``clk`` side has served a counter read
+     - the counter has restarted and the read's count is lost
+   * - a counter read completed with ``apb_pslverr`` while ``rst_n`` is asserted
+     - no counter restarts
    * - a ``BIST_CTRL`` start while BIST is pending or busy
      - ignored
    * - a BIST start while a pass is under way or a residual frame is being sent

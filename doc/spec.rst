@@ -736,6 +736,35 @@ reset, and drops a pending request with an error response when it sees the
 until it has seen the request low. The response data register is reset by
 ``presetn`` only.
 
+Event counters
+--------------
+
+The event counters changed after RTL freeze, in release 1.1. In release 1.0 a
+counter was cleared only by a write, and a write won over an event in its own
+cycle, so software that read a counter and then wrote it to clear it lost
+every event that came between the read and the write. In release 1.1 a read
+restarts the counter, so no event is lost between normally answered reads
+(*Seixal-PCC interface*, section *Event counters*). ``ID`` reads 0x50434302,
+revision 2.
+
+``pcc_regs`` gives each counter a restart term, ``reg_req`` with the decode of
+the counter's address, which is high for a read or a write in the one ``clk``
+cycle where the bridge serves the access. In that cycle ``reg_rdata`` still
+shows the count before the cycle, and the bridge's response register takes it,
+while the counter loads the cycle's increment (``ev_*``) in place of its sum.
+In every other cycle the counter adds the increment and saturates, as before.
+A write restarts the counter in the same way, so the events of its cycle are
+kept; its data is ignored.
+
+Release 1.1 is made in metal and vias only, on the routed and filled database
+of release 1.0, with the spare groups of section *Test*. In the release 1.0
+netlist each counter's clear is the write strobe (``reg_req`` and
+``reg_write``) gated by the counter's decode, so the change moves those gates
+from the write strobe to the request strobe, puts a multiplexer from a spare
+group ahead of each counter's low bits to load the increment, and changes two
+bits of the ``ID`` read term. The spare groups hold no flip-flop, so a later
+change that needs new state cannot be made in metal on this base.
+
 Test
 ----
 

@@ -44,7 +44,7 @@ module pcc_regs (
   input  logic [159:0] taps_im
 );
 
-  localparam logic [31:0] IDENTIFIER = 32'h5043_4301;
+  localparam logic [31:0] IDENTIFIER = 32'h5043_4302;
 
   // register words
   localparam logic [9:0] ID               = 10'h000;
@@ -225,7 +225,8 @@ module pcc_regs (
     end
   end
 
-  // event counters, saturating; a write clears and wins over a count
+  // event counters, saturating; an access to a counter's address restarts it
+  // from the events of its own cycle (specification, section Event counters)
   function automatic logic [15:0] add_wide(input logic [15:0] count, input logic [1:0] increment);
     logic [16:0] sum;
     sum = {1'b0, count} + {15'd0, increment};
@@ -235,6 +236,20 @@ module pcc_regs (
   function automatic logic [7:0] add_narrow(input logic [7:0] count, input logic increment);
     return (count == 8'hFF) ? count : count + {7'd0, increment};
   endfunction
+
+  logic restart_stall;
+  logic restart_soft_drop;
+  logic restart_tlast;
+  logic restart_edge;
+  logic restart_frame_drop;
+  logic restart_frames;
+
+  assign restart_stall      = reg_req && (word == CNT_STALL);
+  assign restart_soft_drop  = reg_req && (word == CNT_SOFT_DROP);
+  assign restart_tlast      = reg_req && (word == CNT_TLAST);
+  assign restart_edge       = reg_req && (word == CNT_EDGE);
+  assign restart_frame_drop = reg_req && (word == CNT_FRAME_DROP);
+  assign restart_frames     = reg_req && (word == CNT_FRAMES);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -247,14 +262,14 @@ module pcc_regs (
       count_frame_drop <= '0;
       count_frames     <= '0;
     end else begin
-      count_stall      <= (write && word == CNT_STALL) ? '0 : add_wide(count_stall, {1'b0, ev_stall});
-      count_soft_drop  <= (write && word == CNT_SOFT_DROP) ? '0 : add_wide(count_soft_drop, ev_soft_drop);
-      count_tlast_comp <= (write && word == CNT_TLAST) ? '0 : add_narrow(count_tlast_comp, ev_tlast_comp);
-      count_tlast_loc  <= (write && word == CNT_TLAST) ? '0 : add_narrow(count_tlast_loc, ev_tlast_loc);
-      count_tlast_soft <= (write && word == CNT_TLAST) ? '0 : add_narrow(count_tlast_soft, ev_tlast_soft);
-      count_edge       <= (write && word == CNT_EDGE) ? '0 : add_wide(count_edge, {1'b0, ev_edge});
-      count_frame_drop <= (write && word == CNT_FRAME_DROP) ? '0 : add_wide(count_frame_drop, {1'b0, ev_frame_drop});
-      count_frames     <= (write && word == CNT_FRAMES) ? '0 : add_wide(count_frames, {1'b0, ev_swap});
+      count_stall      <= restart_stall ? {15'd0, ev_stall} : add_wide(count_stall, {1'b0, ev_stall});
+      count_soft_drop  <= restart_soft_drop ? {14'd0, ev_soft_drop} : add_wide(count_soft_drop, ev_soft_drop);
+      count_tlast_comp <= restart_tlast ? {7'd0, ev_tlast_comp} : add_narrow(count_tlast_comp, ev_tlast_comp);
+      count_tlast_loc  <= restart_tlast ? {7'd0, ev_tlast_loc} : add_narrow(count_tlast_loc, ev_tlast_loc);
+      count_tlast_soft <= restart_tlast ? {7'd0, ev_tlast_soft} : add_narrow(count_tlast_soft, ev_tlast_soft);
+      count_edge       <= restart_edge ? {15'd0, ev_edge} : add_wide(count_edge, {1'b0, ev_edge});
+      count_frame_drop <= restart_frame_drop ? {15'd0, ev_frame_drop} : add_wide(count_frame_drop, {1'b0, ev_frame_drop});
+      count_frames     <= restart_frames ? {15'd0, ev_swap} : add_wide(count_frames, {1'b0, ev_swap});
     end
   end
 
