@@ -1,6 +1,13 @@
 include tools/tools.mk
 include flow/settings.mk
+
+# release 1.1 is a metal-only change on the routed database of release 1.0;
+# its placement and scan chains are those of that base
+FINAL_STAGE := 7_1_eco
+FINAL_DB = $(RESULTS)/$(FINAL_STAGE).odb
+
 include flow/backend.mk
+include eco/eco.mk
 
 SHELL := /bin/bash
 OPENROAD ?= openroad
@@ -77,8 +84,10 @@ report-regions: $(RESULTS)/placed.def
 	@RESULTS=$(RESULTS) $(OPENROAD) -no_init -no_splash -exit scripts/region_util.tcl 2>&1 \
 	    | grep -v "^\[INFO\|^OpenROAD\|^Features\|^This program\|^license" | tee $(REPORTS)/regions.txt
 
-check-floorplan: $(RESULTS)/placed.def
-	@RESULTS=$(RESULTS) DESIGN_DEF=$(RESULTS)/placed.def DESIGN_EDIT= \
+PLACED_DEF ?= $(RESULTS)/placed.def
+
+check-floorplan: $(PLACED_DEF)
+	@RESULTS=$(RESULTS) DESIGN_DEF=$(PLACED_DEF) DESIGN_EDIT= \
 	    $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl > $(LOGS)/check_floorplan.log 2>&1; \
 	    status=$$?; grep "^check" $(LOGS)/check_floorplan.log; exit $$status
 
@@ -153,8 +162,8 @@ equiv: $(RESULTS)/$(EQUIV_STAGE).odb scripts/write_netlist.tcl
 	    $(EQUIV_CHECK) $(RESULTS) $(EQUIV_DIR)/netlist.v
 
 # the routed and filled netlist against the RTL, multipliers included
-equiv-final: $(RESULTS)/6_1_fill.odb
-	@$(MAKE) --no-print-directory equiv EQUIV_STAGE=6_1_fill EQUIV_DIR=$(RESULTS)/equiv_final
+equiv-final: $(FINAL_DB)
+	@$(MAKE) --no-print-directory equiv EQUIV_STAGE=$(FINAL_STAGE) EQUIV_DIR=$(RESULTS)/equiv_final
 
 # the check must find the difference, not merely give no answer
 equiv-bad: $(RESULTS)/3_2_scan_stitch.odb
@@ -186,8 +195,9 @@ define gate_sim
 endef
 
 # every scan flop of the netlist on the chains that the stitch reported
-SCAN_ARGS = $$(awk '{printf "+length%s=%s +clock%s=%s ", $$2, $$4, $$2, $$3}' $(REPORTS)/scan_chains.txt)
-scan_flops = $$(awk '{total += $$4} END {print total}' $(REPORTS)/scan_chains.txt) -eq $$(grep -c "^ *$(SCAN_CELL:_1=)_[0-9]* " $(1))
+SCAN_REPORT ?= $(REPORTS)/scan_chains.txt
+SCAN_ARGS = $$(awk '{printf "+length%s=%s +clock%s=%s ", $$2, $$4, $$2, $$3}' $(SCAN_REPORT))
+scan_flops = $$(awk '{total += $$4} END {print total}' $(SCAN_REPORT)) -eq $$(grep -c "^ *$(SCAN_CELL:_1=)_[0-9]* " $(1))
 
 SIM_NETLIST ?= $(RESULTS)/sim/design.v
 
@@ -224,12 +234,14 @@ SIGNOFF_FLAGS ?=
 bist-ir:
 	signoff run signoff/pcc_bist.toml -j $(CI_CORES) --only power,ir --out $(SIGNOFF_OUT)/bist
 
-signoff: handoff
+# the reference netlist of the present RTL, the hand-off views of the release, then every check
+signoff: synth handoff
 	@status=0; \
 	signoff run signoff/pcc.toml -j $(CI_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/pcc || status=1; \
 	for step in $(SIGNOFF_OWN); do \
-	    $(MAKE) --no-print-directory $$step SIM_DB=$(RESULTS)/6_1_fill.odb SPARES_DB=6_1_fill.odb \
-	        CLOCK_STAGE=6_1_fill || { echo "signoff: $$step FAILED"; status=1; }; \
+	    $(MAKE) --no-print-directory $$step SIM_DB=$(FINAL_DB) SPARES_DB=$(FINAL_STAGE).odb \
+	        CLOCK_STAGE=$(FINAL_STAGE) PLACED_DEF=$(RESULTS)/final.def SCAN_REPORT=$(BASE_RESULTS)/reports/scan_chains.txt \
+	        || { echo "signoff: $$step FAILED"; status=1; }; \
 	done; exit $$status
 
 versions:

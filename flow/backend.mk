@@ -32,11 +32,12 @@ $(RESULTS)/5_3_detail_route.odb: $(RESULTS)/5_2_decap.odb flow/detail_route.tcl 
 $(RESULTS)/6_1_fill.odb: $(RESULTS)/5_3_detail_route.odb flow/fill.tcl
 	$(call layout_stage,$<,$@,fill)
 
-# the final DEF, the GDS with the cells and macros merged in, and density fill
+# the final DEF, the GDS with the cells and macros merged in, and density fill;
+# the final database is the release's, set in the Makefile
 final: $(RESULTS)/final.gds
 
-$(RESULTS)/final.def: $(RESULTS)/6_1_fill.odb
-	cp $(RESULTS)/6_1_fill.def $@
+$(RESULTS)/final.def: $(FINAL_DB)
+	cp $(FINAL_DB:.odb=.def) $@
 
 $(RESULTS)/final.gds: $(RESULTS)/final.def scripts/stream_gds.py scripts/density_fill.py
 	@start=$$(date +%s); \
@@ -55,12 +56,12 @@ views: $(RESULTS)/final.gds
 	@mkdir -p $(LOGS) $(REPORTS)
 	@for run in $(VIEW_RUNS); do \
 	    corner=$${run%:*}; mode=$${run#*:}; \
-	    CORNER=$$corner MODE=$$mode STAGE_IN=$(RESULTS)/6_1_fill.odb $(PNR) flow/views.tcl \
+	    CORNER=$$corner MODE=$$mode STAGE_IN=$(FINAL_DB) $(PNR) flow/views.tcl \
 	        > $(LOGS)/views_$${corner}_$$mode.log 2>&1 || { tail -n 30 $(LOGS)/views_$${corner}_$$mode.log; exit 1; }; \
 	done
 	@ls -l $(RESULTS)/views
 
-check-spares: $(RESULTS)/3_5_spares.odb
+check-spares: $(RESULTS)/$(SPARES_DB)
 	@DESIGN_DB=$(RESULTS)/$(SPARES_DB) DESIGN_EDIT= \
 	    $(PNR) scripts/check_spares.tcl > $(LOGS)/check_spares.log 2>&1; \
 	    status=$$?; grep "^check\|^spares" $(LOGS)/check_spares.log; exit $$status
@@ -84,7 +85,8 @@ clock-report: $(RESULTS)/$(CLOCK_STAGE).odb flow/clock_report.tcl
 	done
 	@cat $(foreach corner,$(CORNERS),$(REPORTS)/clocks_$(CLOCK_STAGE)_$(corner).txt) | grep "^clock"
 
-# the routed layout, and the wire demand of the global route's placement
+# the routed layout, and the wire demand of the global route's placement, of
+# the layout that the flow builds from the present sources
 route-image: $(RESULTS)/5_3_detail_route.odb
 	@RESULTS=$(RESULTS) IMAGE_DEF=$(RESULTS)/5_3_detail_route.def QT_QPA_PLATFORM=offscreen \
 	    $(OPENROAD) -no_init -no_splash -exit scripts/layout_image.tcl > $(LOGS)/route_image.log 2>&1 \
@@ -94,6 +96,9 @@ route-image: $(RESULTS)/5_3_detail_route.odb
 	    || { tail -n 20 $(LOGS)/congestion_image.log; exit 1; }
 	@echo "image: $(RESULTS)/5_3_detail_route.png $(RESULTS)/5_1_global_route_congestion.png"
 
-# the README's picture: the routed layout, 1000 pixels wide
-layout-picture: route-image
-	convert $(RESULTS)/5_3_detail_route.png -resize 1000x -colors 256 PNG8:doc/layout.png
+# the README's picture: the final layout, 1000 pixels wide
+layout-picture: $(RESULTS)/final.def
+	@RESULTS=$(RESULTS) IMAGE_DEF=$(RESULTS)/final.def QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -no_init -no_splash -exit scripts/layout_image.tcl > $(LOGS)/final_image.log 2>&1 \
+	    || { tail -n 20 $(LOGS)/final_image.log; exit 1; }
+	convert $(RESULTS)/final.png -resize 1000x -colors 256 PNG8:doc/layout.png

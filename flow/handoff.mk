@@ -83,7 +83,7 @@ route-abstract-bad: $(RESULTS)/views/$(TOP).lef
 # memory test on the final netlist: start from APB, every macro in parallel,
 # then a stuck read bit on a composite macro of the north row and on a local
 # and a soft macro of the south row, and the block's own injection
-BIST_DB ?= $(RESULTS)/6_1_fill.odb
+BIST_DB ?= $(FINAL_DB)
 BIST_NETLIST ?= $(RESULTS)/sim/final.v
 BIST_FAULTS ?= 2,9,12
 BIST_INJECTS ?= 5,13

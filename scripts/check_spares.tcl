@@ -70,7 +70,34 @@ if {[llength $loose]} {
     pass dont_touch "every spare gate, tie and tie net is dont_touch"
 }
 
-# each group: tied gates and no flops, packed together
+# a gate that an ECO has wired into the logic is used: its output drives a
+# load or an input leaves the spare ties
+proc is_used {inst tie_name} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] ne "SIGNAL"} continue
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal]} {
+            if {$net ne "NULL" && [llength [$net getITerms]] > 1} {
+                return 1
+            }
+            continue
+        }
+        set driver ""
+        if {$net ne "NULL"} {
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal]} {
+                    set driver [[$other getInst] getMaster]
+                }
+            }
+        }
+        if {$driver eq "" || [$driver getName] ne $tie_name} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# each group: tied gates and no flops, packed together; used gates are listed
 set tie_name $::env(SPARE_TIE)
 set wanted 0
 foreach entry $::env(SPARE_GROUP) {
@@ -79,6 +106,7 @@ foreach entry $::env(SPARE_GROUP) {
 set group_failures $failures
 set centres [dict create]
 set spare_gates 0
+set used_gates 0
 dict for {group members} $groups {
     set x1 1e30
     set y1 1e30
@@ -86,31 +114,17 @@ dict for {group members} $groups {
     set y2 -1e30
     set sum_x 0.0
     set sum_y 0.0
+    set used_here {}
     foreach inst $members {
         set master [$inst getMaster]
         if {[$master isSequential]} {
             fail groups "spare_$group holds the flop [$inst getName]"
         }
-        foreach iterm [$inst getITerms] {
-            if {[$iterm getSigType] ne "SIGNAL"} continue
-            set net [$iterm getNet]
-            if {[$iterm isOutputSignal]} {
-                if {$net ne "NULL" && [llength [$net getITerms]] > 1} {
-                    fail groups "[$inst getName] drives [$net getName]"
-                }
-                continue
-            }
-            set driver ""
-            if {$net ne "NULL"} {
-                foreach other [$net getITerms] {
-                    if {[$other isOutputSignal]} {
-                        set driver [[$other getInst] getMaster]
-                    }
-                }
-            }
-            if {$driver eq "" || [$driver getName] ne $tie_name} {
-                fail groups "[$inst getName]/[[$iterm getMTerm] getName] is not tied by $tie_name"
-            }
+        if {[is_used $inst $tie_name]} {
+            lappend used_here "[$inst getName] ([$master getName])"
+            incr used_gates
+        } else {
+            incr spare_gates
         }
         set box [$inst getBBox]
         set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
@@ -121,7 +135,9 @@ dict for {group members} $groups {
         set y2 [expr {max($y2, $y)}]
         set sum_x [expr {$sum_x + $x}]
         set sum_y [expr {$sum_y + $y}]
-        incr spare_gates
+    }
+    if {[llength $used_here]} {
+        puts "spares: spare_$group [llength $used_here] used: [join $used_here {, }]"
     }
     if {[llength $members] != $wanted} {
         fail groups "spare_$group has [llength $members] gates, not $wanted"
@@ -144,15 +160,15 @@ dict for {group members} $ties {
     }
 }
 if {$failures == $group_failures} {
-    pass groups "[dict size $groups] groups of $wanted gates, every input tied, no flops, outputs open"
+    pass groups "[dict size $groups] groups of $wanted gates, no flops; $used_gates gates used, the other $spare_gates tied with outputs open"
 }
 
-# at least the planned share of the cells
+# at least the planned share of the cells, used gates not counted
 set share [expr {double($spare_gates) / $cells}]
 if {$share < $::env(SPARE_SHARE)} {
-    fail share [format "%d spare gates are %.2f%% of %d cells, under %.2f%%" $spare_gates [expr {100 * $share}] $cells [expr {100 * $::env(SPARE_SHARE)}]]
+    fail share [format "%d unused spare gates are %.2f%% of %d cells, under %.2f%%" $spare_gates [expr {100 * $share}] $cells [expr {100 * $::env(SPARE_SHARE)}]]
 } else {
-    pass share [format "%d spare gates are %.2f%% of %d cells" $spare_gates [expr {100 * $share}] $cells]
+    pass share [format "%d unused spare gates are %.2f%% of %d cells (%d used)" $spare_gates [expr {100 * $share}] $cells $used_gates]
 }
 
 # every region holds a group, and every cell lies within reach of one

@@ -10,6 +10,14 @@ gds = "build/pcc/final.gds"
 [[macro]]
 name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
 
+# release 1.1 is a metal-only change on the routed and filled database of
+# release 1.0, which make rebuilds from the release commit's own files
+[frozen]
+start = "build/pcc/release_1_0/build/pcc/final.def"
+keep = ["base_layers", "placement", "clock_tree", "pins", "pin_order", "ports", "outline"]
+layers = ["TopVia1", "TopMetal1"]
+reason = "the event counter change is made in metal and vias by reconnecting spare gates and tie cells; no cell is added, removed, moved or resized"
+
 # as at a release of over 10,000 cells; the extra rules run on one core for over an hour here
 [decks]
 extra_rules = false
