@@ -68,7 +68,8 @@
       "+test=edges",
       "+test=floor",
       "+test=framing",
-      "+test=solver"
+      "+test=solver",
+      "+test=counters"
     ]
   },
   "spec": "doc/spec.rst",

@@ -468,6 +468,13 @@ def run_framing(run):
     run.pass0(None)
 
 
+def run_counters(run):
+    # the counters run cuts its other passes with a reset before their residual frames
+    run.write("FREQ", F_TRUE)
+    run.swap(N[0])
+    run.pass0(None)
+
+
 RUNS = [
     ("workload", run_workload),
     ("reset_clk", run_reset_clk),
@@ -480,6 +487,7 @@ RUNS = [
     ("floor", run_floor),
     ("framing", run_framing),
     ("solver", run_solver),
+    ("counters", run_counters),
 ]
 
 

@@ -24,6 +24,17 @@ REG_RESET = {
     "SOLVE_ITER": 4,
 }
 
+# event counters: fields of each register, low field first, with their widths
+COUNTERS = {
+    "CNT_STALL": (("stall", 16),),
+    "CNT_SOFT_DROP": (("soft_drop", 16),),
+    "CNT_TLAST": (("tlast_comp", 8), ("tlast_loc", 8), ("tlast_soft", 8)),
+    "CNT_EDGE": (("edge", 16),),
+    "CNT_FRAME_DROP": (("frame_drop", 16),),
+    "CNT_FRAMES": (("frames", 16),),
+}
+WIDTHS = {field: width for fields in COUNTERS.values() for field, width in fields}
+
 
 def sat(value, width):
     high = (1 << (width - 1)) - 1
@@ -278,7 +289,7 @@ class Canceller:
 
     def __init__(self):
         self.shadow = dict(REG_RESET)
-        self.counters = {"stall": 0, "soft_drop": 0, "tlast": 0, "edge": 0, "frame_drop": 0, "frames": 0}
+        self.counters = {field: 0 for field in WIDTHS}
         self.clear_frames()
 
     def clear_frames(self):
@@ -292,8 +303,32 @@ class Canceller:
     def reset(self):
         self.__init__()
 
+    def count(self, field, amount=1):
+        self.counters[field] = min(self.counters[field] + amount, (1 << WIDTHS[field]) - 1)
+
+    def _restart(self, register, same_cycle):
+        """Restarts the fields of a counter from the events of the access's own cycle."""
+        same_cycle = same_cycle or {}
+        for field, _ in COUNTERS[register]:
+            self.counters[field] = 0
+            self.count(field, same_cycle.get(field, 0))
+
+    def read_counter(self, register, same_cycle=None):
+        """A read returns the count as it stood before its cycle, and restarts the counter."""
+        value = 0
+        shift = 0
+        for field, width in COUNTERS[register]:
+            value |= self.counters[field] << shift
+            shift += width
+        self._restart(register, same_cycle)
+        return value
+
+    def write_counter(self, register, same_cycle=None):
+        """A write discards the count; the events of its own cycle stay."""
+        self._restart(register, same_cycle)
+
     def bist(self, soft_waiting=0):
-        self.counters["soft_drop"] += soft_waiting
+        self.count("soft_drop", soft_waiting)
         self.clear_frames()
 
     def write(self, name, value):
@@ -319,14 +354,14 @@ class Canceller:
         self.next_tag ^= 1
         self.passes = 0
         self.store = {}
-        self.counters["frames"] += 1
+        self.count("frames")
         return self.tag
 
     def _sweep(self, head, pass_number, soft):
         head = list(head)[:2]
         missing = 2 - len(head)
         if missing:
-            self.counters["edge"] += 1
+            self.count("edge")
         after = head + [(0, 0)] * missing
         freq = self.active["FREQ"]
         x_ext = rotate_frame(self.work.local, freq, self.before, after)
@@ -353,7 +388,7 @@ class Canceller:
     def soft(self, symbols, tag, head, guard_open=True, swap_first=False):
         """A soft frame that could start a pass now; None when it is dropped."""
         if swap_first or not guard_open or tag != self.tag or self.passes >= 3:
-            self.counters["soft_drop"] += 1
+            self.count("soft_drop")
             return None
         self.passes += 1
         return self._sweep(head, self.passes, symbols)
