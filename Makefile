@@ -225,7 +225,8 @@ xsim-bad: $(RESULTS)/sim/unreset_control.v
 # hand-off views and the whole sign-off, with the project's own checks on the final layout
 handoff: final views read-views route-abstract bist-sim bist-sim-timed
 
-SIGNOFF_OWN := check-floorplan check-spares check-density clock-report scan-sim xsim equiv-final prove-mutants bist-ir
+SIGNOFF_OWN := check-floorplan check-spares check-density clock-report scan-sim xsim equiv-final prove-mutants bist-ir \
+	mask-list eco-timing
 
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
@@ -240,7 +241,7 @@ signoff: synth handoff
 	signoff run signoff/pcc.toml -j $(CI_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/pcc || status=1; \
 	for step in $(SIGNOFF_OWN); do \
 	    $(MAKE) --no-print-directory $$step SIM_DB=$(FINAL_DB) SPARES_DB=$(FINAL_STAGE).odb \
-	        CLOCK_STAGE=$(FINAL_STAGE) PLACED_DEF=$(RESULTS)/final.def SCAN_REPORT=$(BASE_RESULTS)/reports/scan_chains.txt \
+	        CLOCK_STAGE=$(FINAL_STAGE) PLACED_DEF=$(BASE_RESULTS)/placed.def SCAN_REPORT=$(BASE_RESULTS)/reports/scan_chains.txt \
 	        || { echo "signoff: $$step FAILED"; status=1; }; \
 	done; exit $$status
 

@@ -411,10 +411,12 @@ counter reads what accumulated since its previous access. Release 1.0 returned
 running totals and was cleared only by a write, which won over an event in its
 cycle; ``ID`` tells the two apart by its revision.
 
-A read whose response is lost because ``presetn`` is asserted after the
-``clk`` side has served it (section *Resets*) has restarted the counter, so
-its count is lost. A read that completes with ``apb_pslverr`` high, because
-the ``clk`` domain is in reset, reaches no counter and restarts nothing.
+A read whose response is lost to ``presetn`` (section *Resets*) has
+restarted the counter if its request had already reached the ``clk`` side's
+synchronizer when ``presetn`` was asserted, so the ``clk`` side may serve it up
+to two ``clk`` cycles later and its count is lost. A read that completes with
+``apb_pslverr`` high, because the ``clk`` domain is in reset, reaches no
+counter and restarts nothing.
 
 Frame parameters
 ~~~~~~~~~~~~~~~~
@@ -442,8 +444,10 @@ Where requests meet
    * - a write to a counter in a cycle where it counts
      - the count before that cycle is discarded; the counter then holds that
        cycle's events
-   * - ``presetn`` after the ``clk`` side has served a counter read
-     - the counter has restarted and the read's count is lost
+   * - ``presetn`` while a counter read is under way, after its request has
+       reached the ``clk`` side's synchronizer
+     - the ``clk`` side still serves the read, so the counter restarts and the
+       read's count is lost
    * - a counter read completed with ``apb_pslverr`` while ``rst_n`` is asserted
      - no counter restarts
    * - a ``BIST_CTRL`` start while BIST is pending or busy

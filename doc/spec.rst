@@ -757,7 +757,8 @@ A write restarts the counter in the same way, so the events of its cycle are
 kept; its data is ignored.
 
 Release 1.1 is made in metal and vias only, on the routed and filled database
-of release 1.0, with the spare groups of section *Test*. In the release 1.0
+of release 1.0, with the spare groups that *Seixal-PCC integration notes*,
+section *Metal-only changes*, describes. In the release 1.0
 netlist each counter's clear is the write strobe (``reg_req`` and
 ``reg_write``) gated by the counter's decode, so the change moves those gates
 from the write strobe to the request strobe, puts a multiplexer from a spare

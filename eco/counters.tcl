@@ -73,6 +73,16 @@ proc expect {name pin net_name} {
     return $iterm
 }
 
+# the net must be driven by the expected cell of the base
+proc expect_driver {net_name inst_name} {
+    foreach iterm [[find_net $net_name] getITerms] {
+        if {[$iterm isOutputSignal] && [[$iterm getInst] getName] eq $inst_name} {
+            return
+        }
+    }
+    error "eco: $net_name is not driven by $inst_name in the base"
+}
+
 proc new_net {name} {
     if {[[ord::get_db_block] findNet $name] ne "NULL"} {
         error "eco: net $name exists already"
@@ -176,6 +186,50 @@ foreach {name pin counter} $strobe_inverted {
 foreach {name pin net counter} $strobe_true {
     expect $name $pin $net
 }
+expect_driver u_regs._0388_ u_regs._1091_
+expect_driver u_regs._0389_ u_regs._1092_
+expect_driver net7439 load_slew7439
+
+# the clear, increment and next-state nets that the multiplexers take
+set low_bits {
+    {u_regs.count_stall\[0\]$_DFF_PP0_} u_regs._0536_ 1 {u_frame.ev_stall$_DFF_PP0_}
+    {u_regs.count_soft_drop\[0\]$_DFF_PP0_} u_regs._0465_ 1 {u_frame.ev_soft_drop\[0\]$_DFF_PP0_}
+    {u_regs.count_soft_drop\[1\]$_DFF_PP0_} u_regs._0465_ 1 {u_frame.ev_soft_drop\[1\]$_DFF_PP0_}
+    {u_regs.count_tlast_comp\[0\]$_DFFE_PP0P_} u_regs._0413_ 0 {u_frame.ev_tlast_comp$_DFF_PP0_}
+    {u_regs.count_tlast_loc\[0\]$_DFFE_PP0P_} u_regs._0413_ 0 {u_frame.ev_tlast_loc$_DFF_PP0_}
+    {u_regs.count_tlast_soft\[0\]$_DFFE_PP0P_} u_regs._0413_ 0 {u_frame.ev_tlast_soft$_DFF_PP0_}
+    {u_regs.count_edge\[0\]$_DFF_PP0_} u_regs._0446_ 0 {u_frame.ev_edge$_DFF_PP0_}
+    {u_regs.count_frame_drop\[0\]$_DFF_PP0_} u_regs._0554_ 1 {u_frame.ev_frame_drop$_DFF_PP0_}
+    {u_regs.count_frames\[0\]$_DFF_PP0_} u_regs._0618_ 1 net19912
+}
+foreach {net inst} {
+    u_regs._0536_ u_regs._1239_ u_regs._0465_ u_regs._1168_ u_regs._0413_ u_regs._1116_
+    u_regs._0446_ u_regs._1149_ u_regs._0554_ u_regs._1257_ u_regs._0618_ u_regs._1321_
+    net19912 rebuffer19912
+} {
+    expect_driver $net $inst
+}
+foreach {flop driver} {
+    {u_regs.count_stall\[0\]$_DFF_PP0_} u_regs._1241_
+    {u_regs.count_soft_drop\[0\]$_DFF_PP0_} u_regs._1170_
+    {u_regs.count_soft_drop\[1\]$_DFF_PP0_} u_regs._1171_
+    {u_regs.count_tlast_comp\[0\]$_DFFE_PP0P_} u_regs._1123_
+    {u_regs.count_tlast_loc\[0\]$_DFFE_PP0P_} u_regs._1132_
+    {u_regs.count_tlast_soft\[0\]$_DFFE_PP0P_} u_regs._1141_
+    {u_regs.count_edge\[0\]$_DFF_PP0_} u_regs._1152_
+    {u_regs.count_frame_drop\[0\]$_DFF_PP0_} u_regs._1259_
+    {u_regs.count_frames\[0\]$_DFF_PP0_} u_regs._1324_
+} {
+    expect_driver [[[pin_of $flop D] getNet] getName] $driver
+}
+
+# the ID bits: the identifier's decode on bit 0's read term, and bit 1's
+# read value before its last two inverters
+set id_pin [expect u_apb._0967_ C1 u_apb._0167_]
+set bit1_pin [expect rebuffer16112 A net16111]
+expect rebuffer16111 A u_apb._0490_
+expect_driver u_apb._0166_ u_apb._0962_
+expect_driver u_apb._0167_ u_apb._0963_
 
 # the request strobe, as the write strobe's own gate takes it, inverted and
 # buffered by two spares beside that gate
@@ -193,17 +247,6 @@ foreach {name pin net counter} $strobe_true {
 
 # low bits: a restarting access loads the cycle's increment; the clear net of
 # each counter selects it, in true (1) or inverted (0) form
-set low_bits {
-    {u_regs.count_stall\[0\]$_DFF_PP0_} u_regs._0536_ 1 {u_frame.ev_stall$_DFF_PP0_}
-    {u_regs.count_soft_drop\[0\]$_DFF_PP0_} u_regs._0465_ 1 {u_frame.ev_soft_drop\[0\]$_DFF_PP0_}
-    {u_regs.count_soft_drop\[1\]$_DFF_PP0_} u_regs._0465_ 1 {u_frame.ev_soft_drop\[1\]$_DFF_PP0_}
-    {u_regs.count_tlast_comp\[0\]$_DFFE_PP0P_} u_regs._0413_ 0 {u_frame.ev_tlast_comp$_DFF_PP0_}
-    {u_regs.count_tlast_loc\[0\]$_DFFE_PP0P_} u_regs._0413_ 0 {u_frame.ev_tlast_loc$_DFF_PP0_}
-    {u_regs.count_tlast_soft\[0\]$_DFFE_PP0P_} u_regs._0413_ 0 {u_frame.ev_tlast_soft$_DFF_PP0_}
-    {u_regs.count_edge\[0\]$_DFF_PP0_} u_regs._0446_ 0 {u_frame.ev_edge$_DFF_PP0_}
-    {u_regs.count_frame_drop\[0\]$_DFF_PP0_} u_regs._0554_ 1 {u_frame.ev_frame_drop$_DFF_PP0_}
-    {u_regs.count_frames\[0\]$_DFF_PP0_} u_regs._0618_ 1 net19912
-}
 # one mux per flop from the free spares, matched so that the farthest pair is
 # as near as it can be
 set flops {}
@@ -278,7 +321,6 @@ foreach {flop clear polarity increment} $low_bits {
 
 # ID bit 0 off: the identifier's decode leaves the bit's read term, tied low
 # by the nearest spare tie that the edits above freed
-set id_pin [expect u_apb._0967_ C1 u_apb._0167_]
 lassign [centre [find_inst u_apb._0967_]] x y
 set tie ""
 set tie_distance 1e30
@@ -307,8 +349,6 @@ puts [format "eco: %-14s ties u_apb._0967_/C1, %6.1f um away" [$tie getName] [um
 # ID bit 1 on: the read data bit ORed with the identifier's decode, where the
 # bit's inverted value (u_apb._0490_) reaches its last inverter; the inverter
 # before it (rebuffer16111) is left without a load
-set bit1_pin [expect rebuffer16112 A net16111]
-expect rebuffer16111 A u_apb._0490_
 set decode_n [find_net u_apb._0166_]
 set bit1 [wire_spare [take_spare sg13g2_nand2_1 rebuffer16112] [list A [find_net u_apb._0490_] B $decode_n] eco_read_data_1]
 move_pin $bit1_pin $bit1
@@ -316,6 +356,8 @@ move_pin $bit1_pin $bit1
 # tie nets keep dont_touch; a net left without a driver or load is an error,
 # but for the one that the ID bit 1 edit leaves
 set orphans {net16111}
+# the kit's Liberty default_max_fanout
+set fanout_limit 8
 foreach name [dict keys $touched] {
     set net [find_net $name]
     if {[string match spare_*_low_* $name]} {
@@ -328,6 +370,9 @@ foreach name [dict keys $touched] {
         }
     }
     set open [expr {[llength [$net getITerms]] < 2 && ![string match spare_*_low_* $name]}]
+    if {[llength [$net getITerms]] - 1 > $fanout_limit} {
+        error "eco: net $name has [expr {[llength [$net getITerms]] - 1}] loads, over $fanout_limit"
+    }
     if {$drivers != 1 || $open && [lsearch -exact $orphans $name] < 0} {
         error "eco: net $name has $drivers drivers and [llength [$net getITerms]] pins"
     }
@@ -354,6 +399,12 @@ foreach net $held {
     $net setDoNotTouch 0
 }
 puts "eco: [llength $held] nets held"
+foreach name [dict keys $touched] {
+    set net [find_net $name]
+    if {[$net getWire] eq "NULL" && [lsearch -exact $orphans $name] < 0 && [llength [$net getITerms]] > 1} {
+        error "eco: net $name has no wire after the route"
+    }
+}
 check_antennas -report_file $::env(REPORTS)/eco_antennas.txt
 
 set report [open $::env(REPORTS)/eco_nets.txt w]

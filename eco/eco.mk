@@ -5,25 +5,30 @@ BASE_DIR ?= $(RESULTS)/release_1_0
 BASE_RESULTS ?= $(BASE_DIR)/build/pcc
 ECO_BASE = $(BASE_RESULTS)/6_1_fill.odb
 
-.PHONY: base eco eco-timing mask-list mask-list-bad
+.PHONY: base eco eco-timing mask-list mask-list-bad FORCE
 
-# the release commit's tree, taken from history, built by its own make in an
-# environment of its own; a build of another commit is replaced, whatever its dates
-base:
-	@if [ "$$(cat $(BASE_DIR)/commit.txt 2>/dev/null)" != "$$(git rev-parse $(RELEASE_1_0))" ]; then \
+# the release commit's tree, taken from history; the stamp is written only
+# when the folder holds another commit, so a base of another commit is
+# replaced and rebuilt whatever its dates
+$(BASE_DIR)/commit.txt: FORCE
+	@want=$$(git rev-parse $(RELEASE_1_0)); \
+	if [ "$$(cat $@ 2>/dev/null)" != "$$want" ]; then \
 	    rm -rf $(BASE_DIR) && mkdir -p $(BASE_DIR) && \
-	    git archive $(RELEASE_1_0) | tar -x -C $(BASE_DIR) && \
-	    git rev-parse $(RELEASE_1_0) > $(BASE_DIR)/commit.txt; \
+	    git archive $(RELEASE_1_0) | tar -x -C $(BASE_DIR) && echo "$$want" > $@; \
 	fi
+
+# built by the release commit's own make, in an environment of its own
+$(ECO_BASE) $(BASE_RESULTS)/final.gds: $(BASE_DIR)/commit.txt
 	@cd $(BASE_DIR) && env -i HOME="$$HOME" PATH="$$PATH" TMPDIR=/tmp PDK_ROOT="$$PDK_ROOT" FLOW_HOME="$$FLOW_HOME" \
 	    PYTHON_EXE="$$PYTHON_EXE" $(MAKE) --no-print-directory final
 
-$(ECO_BASE):
-	@$(MAKE) --no-print-directory base
+base: $(ECO_BASE)
+
+FORCE:
 
 eco: $(RESULTS)/7_1_eco.odb
 
-$(RESULTS)/7_1_eco.odb: $(ECO_BASE) eco/counters.tcl
+$(RESULTS)/7_1_eco.odb: $(ECO_BASE) eco/counters.tcl flow/open_corners.tcl flow/save_stage.tcl flow/settings.mk
 	@mkdir -p $(LOGS) $(REPORTS)
 	@start=$$(date +%s); \
 	STAGE_IN=$(ECO_BASE) STAGE_OUT=$@ $(PNR) eco/counters.tcl > $(LOGS)/eco.log 2>&1 \
@@ -43,12 +48,12 @@ eco-timing: $(ECO_BASE) $(RESULTS)/7_1_eco.odb eco/timing.tcl
 
 # the masks that the change needs: the top cell's shapes of both releases,
 # layer by layer; no layer below Metal1 may differ
-mask-list: $(ECO_BASE) $(RESULTS)/final.gds scripts/compare_gds.py
+mask-list: $(BASE_RESULTS)/final.gds $(RESULTS)/final.gds scripts/compare_gds.py
 	@$(PYTHON_EXE) scripts/compare_gds.py --before $(BASE_RESULTS)/final.gds --after $(RESULTS)/final.gds \
 	    > $(REPORTS)/mask_list.txt 2>&1; status=$$?; cat $(REPORTS)/mask_list.txt; exit $$status
 
 # the comparison must fail on a copy with a moved Activ fill shape and a new GatPoly box
-mask-list-bad: $(ECO_BASE) $(RESULTS)/final.gds scripts/compare_gds.py tests/cases/gds_base_change.py
+mask-list-bad: $(BASE_RESULTS)/final.gds $(RESULTS)/final.gds scripts/compare_gds.py tests/cases/gds_base_change.py
 	@$(PYTHON_EXE) tests/cases/gds_base_change.py $(RESULTS)/final.gds $(RESULTS)/base_changed.gds
 	@$(PYTHON_EXE) scripts/compare_gds.py --before $(BASE_RESULTS)/final.gds --after $(RESULTS)/base_changed.gds \
 	    > $(LOGS)/mask_list_bad.log 2>&1; status=$$?; cat $(LOGS)/mask_list_bad.log; \
