@@ -6,7 +6,7 @@ module bist_gate_tb;
   localparam logic [11:0] ID = 12'h000;
   localparam logic [11:0] BIST_CTRL = 12'h004;
   localparam logic [11:0] BIST_STATUS = 12'h008;
-  localparam logic [31:0] ID_VALUE = 32'h50434301;
+  localparam logic [31:0] ID_VALUE = 32'h50434302;
   localparam int APB_WAIT_LIMIT = 200;
   localparam int POLL_LIMIT = 2000;
 
