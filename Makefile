@@ -161,9 +161,12 @@ equiv: $(RESULTS)/$(EQUIV_STAGE).odb scripts/write_netlist.tcl
 	@CLOCK_PORTS="$(CLOCK_PORTS)" HELD_INPUTS="$(SCAN_ENABLE)=0" REMOVED_PORTS=scan_out \
 	    $(EQUIV_CHECK) $(RESULTS) $(EQUIV_DIR)/netlist.v
 
-# the routed and filled netlist against the RTL, multipliers included
+# the routed and filled netlist against the RTL, multipliers included; the
+# stages of the base's synthesis guide the search, since the final netlist is
+# the base's, changed in metal
 equiv-final: $(FINAL_DB)
-	@$(MAKE) --no-print-directory equiv EQUIV_STAGE=$(FINAL_STAGE) EQUIV_DIR=$(RESULTS)/equiv_final
+	@$(MAKE) --no-print-directory equiv EQUIV_STAGE=$(FINAL_STAGE) EQUIV_DIR=$(RESULTS)/equiv_final \
+	    SYNTH_STAGES=$(BASE_RESULTS)/synth_stages
 
 # the check must find the difference, not merely give no answer
 equiv-bad: $(RESULTS)/3_2_scan_stitch.odb
