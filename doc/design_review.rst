@@ -1,9 +1,10 @@
 Seixal-PCC design review
 ========================
 
-The plan was reviewed three times before and during implementation, each time
-by reviewers who had no part in it and were given only the requirements and
-the plan. Each row is a fault that was shown with a failing case, the fix that
+The plan was reviewed three times before and during implementation, and the
+metal-only change of release 1.1 was reviewed before it was made and again
+once it was written, each time by reviewers who had no part in it and were
+given only the requirements and the plan. Each row is a fault that was shown with a failing case, the fix that
 was made, and the test or run that covers it. Runs named ``test=...`` are runs
 of the top-level testbench, and ``signoff_third`` is the whole sign-off of the
 release build (``runs/signoff_third.rst``), which passed.
@@ -201,3 +202,109 @@ Review of the revised plan
      - minor
      - counted once per matching pair
      - test=reset_clk, test=bist, test=framing
+
+Review of the metal-only change (release 1.1)
+---------------------------------------------
+
+The change restarts the event counters on a read and sets ``ID`` to revision
+2, in metal and vias on the release 1.0 database (*Seixal-PCC
+specification*, section *Event counters*). Its runs are ``eco_counters`` and
+``release_1_1``. The first five rows come from the review of the change's
+plan, the others from the review of the change as written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - a clean checkout of the new commit synthesizes the new RTL, so the
+       "release 1.0 base" is a fresh layout and frozen, the patch and the
+       mask list are measured against it
+     - serious
+     - the base is built by make from the release commit's own files, taken
+       from the repository's history into the build folder; nothing built is
+       committed
+     - frozen in the release 1.1 sign-off, against the rebuilt base
+   * - copying the resynthesized cones of the counters' 104 flip-flops needs
+       far more gates than the groups near the register unit hold, and only
+       386 of the 1,200 spare gates can be used before the spares fall
+       under 1% of the cells
+     - serious
+     - a patch derived by hand on the release 1.0 netlist, whose counters
+       each have a clear net of their own: the clear gates take the request
+       strobe in place of the write strobe, a multiplexer per low bit loads
+       the cycle's increment, and two ``ID`` bits change; 12 gates in all
+     - the ECO record's gate list, and check-spares after the change
+   * - the reset and soft-frame runs read ``CNT_TLAST`` and
+       ``CNT_SOFT_DROP`` repeatedly and expect running totals, as polling
+       software would, so every run fails on release 1.1
+     - serious
+     - every counter check expects the count since the previous access; the
+       interface document says what polling software now reads and that
+       ``ID`` tells the revisions apart
+     - the rewritten checks in every run
+   * - a write returns no count, and a read whose response ``presetn`` cuts
+       off after the ``clk`` side served it has restarted the counter, so
+       its count is lost
+     - minor
+     - the no-loss rule covers normally answered reads; both cases are
+       listed where requests meet
+     - test=counters: events in the cycle of each restarting access, the
+       random sum check, and the cut-off read
+   * - incremental routing on the routed base moves neighbours and clock
+       trunks, against 0.085 ns of hold at the fast corner
+     - serious
+     - only the patch nets lose their wires and are routed; every other net
+       is held by dont_touch through the route, and the whole block is timed
+       at each corner against release 1.0
+     - frozen's nets_rerouted, and the ECO record's timing table
+   * - the requirements keep a frozen design's RTL and scripts in place and
+       give an ECO's RTL and test change as a patch in ``eco/`` that make
+       applies to a copy, with a configuration of its own; here the tree's
+       RTL, bench and sign-off configuration are release 1.1's, so the tree
+       no longer signs off release 1.0
+     - serious
+     - none: the tree holds release 1.1, so that its RTL, bench, documents and
+       sign-off configuration are the release's, and release 1.0's RTL and
+       scripts stay unchanged at commit ``ab19b3d``, from which make rebuilds
+       the base byte for byte; a checkout of that commit still builds and
+       signs off release 1.0. The ECO is the script ``eco/counters.tcl`` on
+       that database, and ``[frozen]`` in the configuration holds it to the
+       base under the same limits
+     - frozen against the rebuilt base; its synthesized netlist and DEF equal
+       those of ``signoff_third``
+   * - a base folder left from another commit, or an older release commit,
+       is patched without a rebuild, and frozen then passes against it
+     - minor
+     - the base's stamp holds the commit and is rewritten, with the base
+       rebuilt, whenever it differs, whatever the dates; the stage also
+       depends on the flow files it sources
+     - ``make base``
+   * - the patch looks up its clear, increment and next-state nets by name
+       only, so a renumbered netlist would be patched wrongly without an
+       error, and the fanout limit of 8 is checked only for the tie
+     - minor
+     - every named net's driver and every named pin's net are checked before
+       the first edit; after the edits a touched net over 8 loads, and after
+       the route a patch net without a wire, stops the stage
+     - ``eco_counters``
+   * - a read whose request reached the ``clk`` synchronizer before
+       ``presetn`` is still served up to two ``clk`` cycles after
+       ``presetn`` and loses its count, which the interface document did not
+       say
+     - minor
+     - the interface document states it, in *Event counters* and where
+       requests meet
+     - test=counters, the cut-off read swept from 21 to 121 ns into the
+       access
+   * - the specification sent the reader to section *Test* for the spare
+       groups, which it does not describe; the records of the change were
+       cited but not written, and the README and integration notes still
+       spoke of release 1.0
+     - minor
+     - the reference points to the integration notes' *Metal-only changes*;
+       the records are written and the documents speak of release 1.1
+     - this review's reading of the documents

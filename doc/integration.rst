@@ -3,9 +3,12 @@ Seixal-PCC integration notes
 
 Seixal-PCC is delivered as a hard block, ``pcc``, for the modem chip's top
 level. These notes give what chip integration needs beyond the port and
-register behaviour of *Seixal-PCC interface*. Figures of the layout and its
-views are those of the release build of commit ``ab19b3d``, the layout of run
-``signoff_third``, unless a paragraph names another.
+register behaviour of *Seixal-PCC interface*. This is release 1.1, built from
+commit ``74184b0`` in run ``release_1_1``: the layout of release 1.0 (commit
+``ab19b3d``, run ``signoff_third``) changed in metal and vias, with the same
+cells, places, clock tree and pins. Figures of the layout and its views are
+those of release 1.1 where the change moved them, and otherwise those of
+release 1.0, which hold for both.
 
 Placement and pins
 ------------------
@@ -288,13 +291,38 @@ build are in its ``reports/scan_chains.txt``.
 Memory test is run from APB. Write 1 to ``BIST_CTRL`` (bit 0), poll
 ``BIST_STATUS`` until done (bit 17), and read the fail flags in bits 13 to 0,
 one a macro. All fourteen macros are tested in parallel, after any pass under
-way has ended. On the release build's final netlist a run took 10,256 cycles
+way has ended. On the final netlist of release 1.1 a run took 10,266 cycles
 of ``clk`` from the start write to the read that returned done, about 103 us
 at 100 MHz, both without delays and with the layout's delays at the slow and
 fast corners (``make bist-sim-timed``). A test pattern can inject a fault into one macro through
 ``BIST_CTRL`` bits 8 and 15 to 12 to check the path to the tester. The macros
 are numbered as in *Seixal-PCC interface*, section *Memory test*: 0 to 7
 (composite) on the north row, 8 to 13 (local and soft) on the south row.
+
+Metal-only changes
+------------------
+
+The block holds 60 spare groups of 20 gates: three ``sg13g2_inv_1``, one
+``sg13g2_inv_4``, two ``sg13g2_buf_2``, one ``sg13g2_buf_4``, three
+``sg13g2_nand2_1``, one ``sg13g2_nand3_1``, three ``sg13g2_nor2_1``, two
+``sg13g2_a21oi_1``, two ``sg13g2_o21ai_1`` and two ``sg13g2_mux2_1``. Their
+inputs are tied low by ``sg13g2_tielo`` cells, at most eight inputs to a
+tie, and every standard cell lies within 200 um of a group. Release 1.1 used
+12 of the 1,200 gates and one tie's spare capacity (``runs/eco_counters.rst``).
+At least 1% of the cells must stay spare, so about 370 more gates can be used.
+
+The groups hold no flip-flop. A fix that needs new state, such as another
+register, a wider counter or a pipeline stage, can't be made in metal on this
+base. It needs a base-layer revision: new cells placed in the rows, the
+placement legalized around them, the scan chains stitched again and the clock
+tree extended to the new registers, and a new mask set from the wells up. Such
+a revision should also add spare scan flip-flops with reset to the groups,
+hung on the clock tree and a scan chain, so that later fixes with state can be
+made in metal.
+
+Release 1.1 differs from release 1.0 in Metal1 to Metal5 and Via1 to Via4
+alone; the cells, wells, Activ, GatPoly, the implants, Cont, TopVia1 and
+TopMetal1 are those of release 1.0 (``make mask-list``).
 
 Hand-off views
 --------------
@@ -353,6 +381,13 @@ session of its own with only that corner loaded.
        corner with the tree built
      - func, bist, shift
      - the ports' drivers and loads
+
+Release 1.1's abstract and the SDC of each mode are those of release 1.0 to
+the byte, since the change leaves every pin and the outline as they were. Its
+timing models differ from release 1.0's in the arcs of 132 pins, by at most
+17 ps (``res_tuser[1]`` at the slow corner) and mostly by under 2 ps, because
+extraction sees the new wires beside their neighbours; the chip should time
+with release 1.1's models.
 
 The kit has one RC corner: its OpenRCX rules hold a single, nominal model.
 The SPEF and every timing model therefore use nominal wires, and the slow and

@@ -163,6 +163,30 @@ file named in the first column.
      - 58,423
      - 4,262 x 1,051
 
+   * - eco_counters
+     - 4
+     - metal-only change of release 1.1 on the rebuilt release 1.0: 12 spare
+       gates, 51 nets rerouted, every other wire held
+     - +1.862 (own extraction)
+     - 0.0
+     - +0.044 (fast, own extraction)
+     - 
+     - 0 router violations, 0 antennas
+     - 58,423 placed
+     - 4,262 x 1,051
+   * - release_1_1
+     - 4
+     - whole sign-off of release 1.1 from a clean checkout of ``74184b0``,
+       SIGNOFF OPEN (sign-off's equivalence with the resynthesized reference
+       open as a tool limit), frozen passed
+     - +1.587
+     - 0.0
+     - +0.085 (fast)
+     - 
+     - 0 in the main decks; LVS clean
+     - 58,516
+     - 4,262 x 1,051
+
 Three records cover runs on the release build that are not flow runs and
 have no row: ``views_readback`` (the hand-off views, their read-back and the
 routing trial of the abstract), ``bist_final_netlist`` and ``bist_timed``
