@@ -12,11 +12,11 @@ pcc,core_area_um2,4.4791e+06
 pcc,die_area_um2,4.59741e+06
 pcc,excepted_endpoints,24856
 pcc,exceptions,13
-pcc,hold_slack_ns,0.084525
+pcc,hold_slack_ns,0.084507
 pcc,max_delays_ns,50
 pcc,period_ns,10
-pcc,power_mw,74.1646
-pcc,setup_slack_ns,1.58871
-pcc,synth_cells,61857
+pcc,power_mw,74.1665
+pcc,setup_slack_ns,1.58729
+pcc,synth_cells,61930
 pcc,timed_endpoints,76449
-pcc,wire_length_um,4.74882e+06
+pcc,wire_length_um,4.75418e+06
