@@ -38,7 +38,7 @@ proc find_net {name} {
 proc pin_of {name pin} {
     set iterm [[find_inst $name] findITerm $pin]
     if {$iterm eq "NULL"} {
-        error "eco: no pin $name/$pin"
+        error "eco: no pin $name/$pin in the base"
     }
     return $iterm
 }

@@ -5,7 +5,7 @@ BASE_DIR ?= $(RESULTS)/release_1_0
 BASE_RESULTS ?= $(BASE_DIR)/build/pcc
 ECO_BASE = $(BASE_RESULTS)/6_1_fill.odb
 
-.PHONY: base eco eco-timing mask-list mask-list-bad FORCE
+.PHONY: base eco eco-bad eco-timing mask-list mask-list-bad FORCE
 
 # the release commit's tree, taken from history; the stamp is written only
 # when the folder holds another commit, so a base of another commit is
@@ -62,3 +62,15 @@ mask-list-bad: $(BASE_RESULTS)/final.gds $(RESULTS)/final.gds scripts/compare_gd
 	        && grep -q "^compare_gds: GatPoly.drawing .* BASE .* 0 removed .* 1 added" $(LOGS)/mask_list_bad.log \
 	        || { echo "mask-list-bad: the comparison missed the Activ or GatPoly change"; exit 1; }; \
 	    echo "mask-list-bad: the comparison failed, as it must"
+
+# the stage must stop, before any edit, on a layout that is not release 1.0's:
+# the flow's own placement of the present sources
+eco-bad: $(RESULTS)/3_4_detail_place.odb eco/counters.tcl
+	@mkdir -p $(LOGS)
+	@if STAGE_IN=$< STAGE_OUT=$(RESULTS)/eco_bad.odb $(PNR) eco/counters.tcl > $(LOGS)/eco_bad.log 2>&1; then \
+	    echo "eco-bad: the stage patched a layout that is not release 1.0's"; exit 1; fi; \
+	    grep -m 1 "eco: .* in the base" $(LOGS)/eco_bad.log \
+	        || { echo "eco-bad: the stage stopped, but not at its check of the base"; exit 1; }; \
+	    ! grep -q "spare gates used" $(LOGS)/eco_bad.log \
+	        || { echo "eco-bad: the stage edited before it stopped"; exit 1; }; \
+	    echo "eco-bad: the stage refused the layout, as it must"
