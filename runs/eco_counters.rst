@@ -54,7 +54,11 @@ loses its term in the read data by tying the decode's pin low, and bit 1
 gains it through a NAND of the bit's inverted read value and the inverted
 decode. Every net and pin that the stage names is checked against its driver
 or net in the base before the first edit, so the stage stops on any other
-database.
+database. ``make eco-bad`` runs the stage on the flow's own placement of the
+present sources, and it stops there before any edit
+(``eco: no pin u_regs._1240_/B in the base``); that target and the wording of
+the message came after the release run, and the stage still gives the same
+DEF.
 
 .. list-table::
    :header-rows: 1
