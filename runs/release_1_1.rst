@@ -141,3 +141,9 @@ release bars an open item fails, so its verdict is::
 Every other check passed, the record check among them with all 23 figures
 within their bounds, and equiv ended as in the whole run, with the same 17
 rotator registers undecided. Release 1.1 is therefore not signed off.
+
+DRC with the kit's extra rules ran on the same GDS, whose metal fill changed
+around the new wires (``signoff run signoff/pcc_extra.toml -j 4 --only drc``,
+120 minutes)::
+
+    PASS  drc          3 of 3 items passed, 7186 s
