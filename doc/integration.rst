@@ -320,6 +320,15 @@ a revision should also add spare scan flip-flops with reset to the groups,
 hung on the clock tree and a scan chain, so that later fixes with state can be
 made in metal.
 
+A base-layer revision should also be synthesized with every module's borders
+kept. Release 1.0 was synthesized flat, so the reference that synthesis makes
+from changed RTL has other gates in every unit, and sign-off's equivalence
+could not decide the products of the rotator's sine multipliers in the
+release 1.1 layout against it. In a trial with kept borders, every unchanged
+unit was rebuilt with the same cells by type and count, at an estimated setup
+slack of 0.64 ns in place of 1.59 ns after synthesis
+(``runs/equiv_reference.rst``).
+
 Release 1.1 differs from release 1.0 in Metal1 to Metal5 and Via1 to Via4
 alone; the cells, wells, Activ, GatPoly, the implants, Cont, TopVia1 and
 TopMetal1 are those of release 1.0 (``make mask-list``).

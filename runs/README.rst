@@ -192,4 +192,6 @@ have no row: ``views_readback`` (the hand-off views, their read-back and the
 routing trial of the abstract), ``bist_final_netlist`` and ``bist_timed``
 (the memory test on the final netlist, without and with the layout's
 delays). ``fill_rules`` records the density fill's trials on the layout before fill
-that preceded the release build.
+that preceded the release build. ``equiv_reference`` records a fourth
+reference netlist for sign-off's equivalence of release 1.1, the cause of the
+undecided registers and a synthesis trial with kept module borders.

@@ -190,4 +190,5 @@ Synthesis of the new RTL with its operators built as release 1.0's (the
 choices of that run) gave the same netlist as without. A reference
 synthesized for provability decided the rotator but left 17 interpolator
 registers open. The item stands in ``signoff/pending`` as a limit of the
-sign-off command, and the equivalence checker's proof stands in for it.
+sign-off command, and the equivalence checker's proof stands in for it. A
+fourth reference and the cause are recorded in ``runs/equiv_reference.rst``.
