@@ -100,6 +100,17 @@ resynthesize its reference with every unchanged unit as laid out, which the
 release 1.0 base can't offer. The integration notes list this with the
 revision's other additions.
 
+Check repeated
+--------------
+
+The check was run again alone (run ``equiv_retry``, commit ``4bb2181``) with
+the same sign-off version, 1.6d, on the reference and final netlist of run
+``release_1_1`` (the same files, by checksum). It ended as before::
+
+    OPEN  equiv        5 of 6 items passed, 1204 s
+            error registers: 17 of 9447 registers' next states are undecided:
+            u_rotator.prod_is[10], u_rotator.prod_is[11], ...
+
 What was not done
 -----------------
 
