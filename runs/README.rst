@@ -186,6 +186,17 @@ file named in the first column.
      - 0 in the main decks; LVS clean
      - 58,516
      - 4,262 x 1,051
+   * - release_1_1_repeat (``release_1_1``)
+     - 4
+     - whole sign-off of release 1.1 from a clean checkout of ``791691e``, with
+       the faster bench, SIGNOFF OPEN as above, the same final DEF and figures
+     - +1.587
+     - 0.0
+     - +0.085 (fast)
+     - 
+     - 0 in the main decks; LVS clean
+     - 58,516
+     - 4,262 x 1,051
 
 Three records cover runs on the release build that are not flow runs and
 have no row: ``views_readback`` (the hand-off views, their read-back and the
@@ -194,4 +205,6 @@ routing trial of the abstract), ``bist_final_netlist`` and ``bist_timed``
 delays). ``fill_rules`` records the density fill's trials on the layout before fill
 that preceded the release build. ``equiv_reference`` records a fourth
 reference netlist for sign-off's equivalence of release 1.1, the cause of the
-undecided registers and a synthesis trial with kept module borders.
+undecided registers and a synthesis trial with kept module borders, and the
+same check run again. ``bench_time`` records the testbench's run time, its
+cause and the change that brought it within its budget.

@@ -99,7 +99,9 @@ The frozen check, against the final DEF of the rebuilt release 1.0::
           pin_order 0, ports 0, outline 0, layer/TopVia1 0, layer/TopMetal1 0
 
 The bench's twelve runs took 49 s in this run, against the bench's budget of
-40 s, with the other checks running beside them; alone they took 32.8 s.
+40 s, with the other checks running beside them; alone they took 32.8 s. The
+repeat below took 22.6 s after the bench's waits were made cheaper
+(``runs/bench_time.rst``).
 
 The project's own checks
 ------------------------
@@ -147,3 +149,34 @@ around the new wires (``signoff run signoff/pcc_extra.toml -j 4 --only drc``,
 120 minutes)::
 
     PASS  drc          3 of 3 items passed, 7186 s
+
+Repeat at commit 791691e
+------------------------
+
+The testbench's waits were changed after this run, with the same output and
+no change elsewhere (``runs/bench_time.rst``). Commit ``791691e`` was cloned
+into an empty folder and built with ``make signoff SIGNOFF_FLAGS=--record``
+as above (run ``release_1_1_repeat``, 102 minutes, with a CI run beside its
+first half that passed in 981 s). The reference netlist and the final DEF
+have the same checksums as in run ``release_1_1``, and the record check wrote
+the same figures to ``runs/signoff.csv``. Its verdict::
+
+    SIGNOFF OPEN pcc (not signed off): 28 passed; open: equiv; not applicable:
+    lock, rebuilt, levels, faults, record
+
+The lock check had no locked copy of the limits beside the clone to compare
+with, so it was not applicable in this run; it passed in the release run on
+the same build. equiv left the same 17 rotator registers undecided. The bench
+took 22.6 s, gatesim passed its 24 items on the new bench, mutants caught 28
+of 30 and 20 of 20 in control logic, and coverage held 99.9% of lines and
+99.3% of branches. The project's own checks passed with the figures given
+above.
+
+The release run on that build (``signoff run signoff/pcc.toml -j 8 --release
+--out build/signoff/release``, 47 minutes) ended as before::
+
+    SIGNOFF FAIL pcc (not signed off): 30 passed; failed: equiv; not
+    applicable: rebuilt, levels, faults
+
+The lock check passed, and so did the record check with all 23 figures.
+
