@@ -1,13 +1,19 @@
 Seixal-PCC design review
 ========================
 
-The plan was reviewed three times before and during implementation, and the
-metal-only change of release 1.1 was reviewed before it was made and again
-once it was written, each time by reviewers who had no part in it and were
-given only the requirements and the plan. Each row is a fault that was shown with a failing case, the fix that
-was made, and the test or run that covers it. Runs named ``test=...`` are runs
-of the top-level testbench, and ``signoff_third`` is the whole sign-off of the
-release build (``runs/signoff_third.rst``), which passed.
+Each review read the plan, or a change together with the sources that it
+changes, against the requirements alone. It worked concrete cases through it
+step by step (area and pin counts against the floorplan, timing budgets across
+boundaries and corners, the clock and power plans, and the design's own
+hazards), recomputed its budgets, and kept only the faults that a failing case
+showed. The plan was read three times before and during implementation, the
+metal-only change of release 1.1 before it was made and again once it was
+written, and the base-layer revision of release 2.0 before it was made.
+
+Each row is a fault with its failing case, its severity, the fix that was made
+and the test or run that covers it. Runs named ``test=...`` are runs of the
+top-level testbench, and ``signoff_third`` is the whole sign-off of the
+release 1.0 build (``runs/signoff_third.rst``), which passed.
 
 First review of the plan
 ------------------------
