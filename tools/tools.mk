@@ -32,3 +32,7 @@ GATE_SIM = $(SIM_TOOL) sim -nospecify -DFUNCTIONAL --top
 SIM_THREADS ?= 4
 TIMED_SIM = $(SIM_TOOL) sim +neg_tchk -tchk_xgen -tchk_report $(1) --threads $(SIM_THREADS) --top
 TIMED_SIM_CHECK = tools/timed_sim_check.sh
+
+# RTL simulation of the testbench beside extra top modules, as the sign-off's
+# simulator runs it: timing checks off; $(1) top modules, $(2) files and plusargs
+RTL_SIM = $(SIM_TOOL) sim -nospecify --threads $(SIM_THREADS) $(addprefix --top ,$(1)) $(2)
