@@ -257,3 +257,4 @@ versions:
 include flow/handoff.mk
 include flow/density.mk
 include flow/mutants.mk
+include flow/power.mk
