@@ -13,8 +13,9 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
-# cells keep their top-level instance in their names for the count by unit
-set_keep_hierarchy -all -across
+# every module is built on its own, and nothing is optimised over its ports,
+# so that an edit of one unit leaves the others' cells as they were
+set_keep_hierarchy -all -ports
 
 read_rtl -top $::env(TOP) {*}$::env(RTL_FILES)
 link_design
@@ -27,14 +28,44 @@ if {[llength $gates]} {
 
 read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $::env(SYNTH_SDC)
 
-# aim under the period: placed timing with 5% derates reads up to 0.9 ns worse than the estimate
-set_layout_estimate -figures {aim 0.85}
+# aim under the period: placed timing with 5% derates reads up to 0.9 ns worse than the
+# estimate of a flat build, and up to 1.7 ns worse where a module is built on its own
+set_layout_estimate -figures {aim 0.75}
 
-synthesize -stages $::env(SYNTH_STAGES)
+# border times of an earlier run, for a reference that keeps the other units' gates
+set options [list -stages $::env(SYNTH_STAGES)]
+if {[info exists ::env(SYNTH_BORDERS)] && $::env(SYNTH_BORDERS) ne ""} {
+    if {![file isfile $::env(SYNTH_BORDERS)] || [file size $::env(SYNTH_BORDERS)] == 0} {
+        error "synth: border file $::env(SYNTH_BORDERS) is missing or empty"
+    }
+    lappend options -borders $::env(SYNTH_BORDERS)
+}
+synthesize {*}$options
 
 report_results > $::env(SYNTH_REPORTS)/synth_results.txt
 report_cell_usage -flat > $::env(SYNTH_REPORTS)/synth_cells.txt
 report_estimate > $::env(SYNTH_REPORTS)/synth_estimate.txt
 report_checks -path_count 20 > $::env(SYNTH_REPORTS)/synth_paths.txt
 write_register_record $::env(SYNTH_REPORTS)/synth_registers.txt
+
+# worst register endpoint of each clock
+set report $::env(SYNTH_REPORTS)/synth_clocks.txt
+close [open $report w]
+foreach clock [all_clocks] {
+    set file [open $report a]
+    puts $file "clock [get_property $clock name]"
+    close $file
+    report_checks -to [all_registers -clock $clock] -format end -path_count 1 >> $report
+}
+
+# border times for a later run; a report without the times of a module is an error
+set borders $::env(SYNTH_REPORTS)/borders.txt
+report_borders > $borders
+set file [open $borders]
+set text [read $file]
+close $file
+if {![regexp -line {^module } $text]} {
+    error "synth: no border times written to $borders"
+}
+
 write_netlist -flat -paths $::env(SYNTH_NETLIST)

@@ -3,6 +3,8 @@ SYNTH_TOOL ?= gatesyn
 SYNTH_THREADS ?= 8
 SYNTH = $(SYNTH_TOOL) tools/synth.tcl
 SYNTH_VERSION = $(SYNTH_TOOL) --version
+# number and source sum as README.rst lists them, such as "0.19.0 (source 058d8684d804)"
+SYNTH_RELEASE_VERSION = $(SYNTH_TOOL) --version | sed -n 's/^[^ ]* \([^ ]*\) source=\([^ ]*\).*/\1 (source \2)/p'
 
 # place and route
 PNR_TOOL ?= laypnr
