@@ -3,6 +3,7 @@ module pcc_apb_bridge (
   input  logic        prst_n,
   input  logic        rst_n,
   input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        clk,
   input  logic        clk_rst_n,
   input  logic [11:0] apb_paddr,
@@ -44,6 +45,8 @@ module pcc_apb_bridge (
   logic        ack;
   logic [31:0] response_data;
   logic        response_err;
+
+  logic        response_clk;
 
   // clk domain reset seen from pclk: set at once by rst_n, then two pclk flops not reset by it
   pcc_reset_sync u_clk_run (
@@ -151,11 +154,16 @@ module pcc_apb_bridge (
   end
 
   // the response is not reset by rst_n: pclk may still take it after a reset that follows the acknowledge
-  always_ff @(posedge clk) begin
-    if (reg_req) begin
-      response_data <= reg_rdata;
-      response_err  <= reg_err;
-    end
+  pcc_clock_gate u_response_gate (
+    .clk     (clk),
+    .en      (reg_req),
+    .test_en (scan_en),
+    .gclk    (response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
+    response_data <= reg_rdata;
+    response_err  <= reg_err;
   end
 
 endmodule

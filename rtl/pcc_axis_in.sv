@@ -3,6 +3,9 @@ module pcc_axis_in #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             root_clk,
+  input  logic             unit_en,
+  input  logic             scan_en,
   input  logic             s_tvalid,
   output logic             s_tready,
   input  logic [WIDTH-1:0] s_tdata,
@@ -12,6 +15,7 @@ module pcc_axis_in #(
 );
 
   logic accept;
+  logic data_clk;
 
   // m_ready comes from registered frame state alone, so tready needs no second entry behind it;
   // tready also falls with the reset itself, so no beat is taken while the core is in reset
@@ -26,10 +30,15 @@ module pcc_axis_in #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      m_data <= s_tdata;
-    end
+  pcc_clock_gate u_data_gate (
+    .clk     (root_clk),
+    .en      (unit_en & accept),
+    .test_en (scan_en),
+    .gclk    (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    m_data <= s_tdata;
   end
 
 endmodule

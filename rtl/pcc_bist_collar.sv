@@ -1,6 +1,8 @@
 module pcc_bist_collar (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        active,
   input  logic [15:0] bist_cmd,
   input  logic        bist_inject,
   input  logic [31:0] read_data,
@@ -26,9 +28,19 @@ module pcc_bist_collar (
   logic        inject;
   logic        clear;
   logic        mismatch;
+  logic        collar_clk;
+
+  // the controller's busy spans the clear, the march and the check of the last read,
+  // and the command register returns to zero before it falls
+  pcc_clock_gate u_collar_gate (
+    .clk     (clk),
+    .en      (active | ~rst_n),
+    .test_en (scan_en),
+    .gclk    (collar_clk)
+  );
 
   // second stage of the broadcast, at the macro
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge collar_clk or negedge rst_n) begin
     if (!rst_n) begin
       command <= '0;
       inject  <= 1'b0;
@@ -50,7 +62,7 @@ module pcc_bist_collar (
   assign clear    = command[CHECK] & ~command[ENABLE];
   assign mismatch = |(read_data ^ {32{command[EXPECT]}});
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge collar_clk or negedge rst_n) begin
     if (!rst_n) begin
       fail <= 1'b0;
     end else if (clear) begin

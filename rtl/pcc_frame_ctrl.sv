@@ -1,6 +1,11 @@
-module pcc_frame_ctrl (
+module pcc_frame_ctrl #(
+  parameter int LANES = 5
+) (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              root_clk,
+  input  logic              unit_en,
+  input  logic              scan_en,
 
   input  logic              comp_valid,
   output logic              comp_ready,
@@ -27,6 +32,7 @@ module pcc_frame_ctrl (
   input  logic              step_valid,
   input  logic [12:0]       step_t,
   input  logic [1:0]        step_kind,
+  input  logic [2:0]        step_sweep,
   input  logic              comp_rd_valid,
   input  logic [11:0]       comp_rd_index,
 
@@ -152,6 +158,15 @@ module pcc_frame_ctrl (
   logic        edge_issue;
   logic        edge_read;
 
+  logic        in_reset;
+  logic        input_clk;
+  logic        loc_even_clk;
+  logic        soft_even_clk;
+  logic        last_pass_clk;
+
+  // bank gates open while the core is in reset, as the unit gate does
+  assign in_reset = ~rst_n;
+
   // bank roles
   assign fill_bank = ~work_bank;
   assign bist_idle = (bist_state == BIST_IDLE);
@@ -197,8 +212,16 @@ module pcc_frame_ctrl (
     end
   end
 
+  // stream counters
+  pcc_clock_gate u_input_gate (
+    .clk     (root_clk),
+    .en      (unit_en & (in_reset | bist_finish | swap | (both_complete & ~numbers_equal) | comp_beat | loc_beat | soft_beat)),
+    .test_en (scan_en),
+    .gclk    (input_clk)
+  );
+
   // composite input
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge input_clk or negedge rst_n) begin
     if (!rst_n) begin
       comp_discard <= 1'b1;
       comp_count <= '0;
@@ -235,7 +258,7 @@ module pcc_frame_ctrl (
   end
 
   // local input, two samples a word
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge input_clk or negedge rst_n) begin
     if (!rst_n) begin
       loc_discard <= 1'b1;
       loc_count <= '0;
@@ -271,19 +294,33 @@ module pcc_frame_ctrl (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (loc_beat && !loc_count[0]) begin
-      loc_even_re <= loc_data[7:0];
-      loc_even_im <= loc_data[15:8];
-    end
-    if (soft_beat && !soft_count[0]) begin
-      soft_even_re <= soft_data[7:0];
-      soft_even_im <= soft_data[15:8];
-    end
+  // first sample of each pair
+  pcc_clock_gate u_loc_even_gate (
+    .clk     (root_clk),
+    .en      (unit_en & (loc_beat & ~loc_count[0])),
+    .test_en (scan_en),
+    .gclk    (loc_even_clk)
+  );
+
+  pcc_clock_gate u_soft_even_gate (
+    .clk     (root_clk),
+    .en      (unit_en & (soft_beat & ~soft_count[0])),
+    .test_en (scan_en),
+    .gclk    (soft_even_clk)
+  );
+
+  always_ff @(posedge loc_even_clk) begin
+    loc_even_re <= loc_data[7:0];
+    loc_even_im <= loc_data[15:8];
+  end
+
+  always_ff @(posedge soft_even_clk) begin
+    soft_even_re <= soft_data[7:0];
+    soft_even_im <= soft_data[15:8];
   end
 
   // soft input, two buffers
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge input_clk or negedge rst_n) begin
     if (!rst_n) begin
       soft_discard <= 1'b1;
       soft_count <= '0;
@@ -358,16 +395,25 @@ module pcc_frame_ctrl (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pass_cycle_count <= '0;
+    end else if (soft_start) begin
+      pass_cycle_count <= 16'd2;
+    end else if (pass_active && pass_cycle_count != 16'hFFFF) begin
+      pass_cycle_count <= pass_cycle_count + 16'd1;
+    end
+  end
+
+  pcc_clock_gate u_last_pass_gate (
+    .clk     (root_clk),
+    .en      (unit_en & (in_reset | (pass_done & pass_from_soft))),
+    .test_en (scan_en),
+    .gclk    (last_pass_clk)
+  );
+
+  always_ff @(posedge last_pass_clk or negedge rst_n) begin
+    if (!rst_n) begin
       last_pass_cycles <= '0;
     end else begin
-      if (soft_start) begin
-        pass_cycle_count <= 16'd2;
-      end else if (pass_active && pass_cycle_count != 16'hFFFF) begin
-        pass_cycle_count <= pass_cycle_count + 16'd1;
-      end
-      if (pass_done && pass_from_soft) begin
-        last_pass_cycles <= pass_cycle_count;
-      end
+      last_pass_cycles <= pass_cycle_count;
     end
   end
 
@@ -508,29 +554,50 @@ module pcc_frame_ctrl (
   logic        cmp_men [2][4];
   logic        cmp_wen [2];
   logic        cmp_ren [2];
-  logic [9:0]  cmp_addr [2];
-  logic [31:0] cmp_din [2];
   logic        lc_men [2][2];
   logic        lc_wen [2];
   logic        lc_ren [2];
-  logic [9:0]  lc_addr [2];
-  logic [31:0] lc_din [2];
   logic        sf_men [2];
   logic        sf_wen [2];
   logic        sf_ren [2];
-  logic [9:0]  sf_addr [2];
-  logic [31:0] sf_din [2];
 
   logic signed [13:0] loc_index;
   logic               loc_in_frame;
+  logic [5:0]         sweep_first;
+  logic               sweep_uses_r;
+  logic               sweep_uses_x;
+  logic               loc_step;
+  logic               soft_step;
   logic               loc_read;
   logic               soft_read;
+  logic               comp_read;
+  logic               comp_sweep_used;
   logic [1:0]         loc_class;
 
   assign loc_index = $signed({1'b0, step_t}) - 14'sd6;
   assign loc_in_frame = (loc_index >= 14'sd0) && (loc_index <= 14'sd4095);
-  assign loc_read = step_valid & loc_in_frame;
-  assign soft_read = step_valid & (step_kind == KIND_CORR_S) & (step_t < 13'd4096);
+
+  // operands of the sweep, LANES correlations to a sweep in the operand hub's order
+  assign sweep_first = 6'(step_sweep) * 6'(LANES);
+  assign sweep_uses_r = (step_kind == KIND_CANCEL) || (sweep_first < 6'd5);
+  assign sweep_uses_x = (step_kind != KIND_CORR_S) || (sweep_first + 6'(LANES) > 6'd10);
+
+  // one read a word: a local word at its even sample, a soft word at its first symbol
+  assign loc_step = step_valid & sweep_uses_x;
+  assign soft_step = step_valid & (step_kind == KIND_CORR_S);
+  assign loc_read = loc_step & loc_in_frame & ~loc_index[0];
+  assign soft_read = soft_step & (step_t < 13'd4096) & (step_t[1:0] == 2'd0);
+  assign comp_read = comp_rd_valid & comp_sweep_used;
+
+  // a composite read trails its step by 6 cycles in a correlation sweep, so the flag
+  // changes at step 10, after the previous sweep's last read and before this one's first
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      comp_sweep_used <= 1'b0;
+    end else if (step_valid && step_t == 13'd10) begin
+      comp_sweep_used <= sweep_uses_r;
+    end
+  end
 
   always_comb begin
     if (loc_in_frame) begin
@@ -575,9 +642,9 @@ module pcc_frame_ctrl (
           lc_men[b][1] <= loc_write & loc_count[11];
         end else begin
           cmp_wen[b] <= 1'b0;
-          cmp_ren[b] <= comp_rd_valid;
+          cmp_ren[b] <= comp_read;
           for (int i = 0; i < 4; i++) begin
-            cmp_men[b][i] <= comp_rd_valid & (comp_rd_index[11:10] == 2'(i));
+            cmp_men[b][i] <= comp_read & (comp_rd_index[11:10] == 2'(i));
           end
           lc_wen[b] <= 1'b0;
           lc_ren[b] <= loc_read;
@@ -597,55 +664,6 @@ module pcc_frame_ctrl (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < 2; b++) begin
-      if (fill_bank == 1'(b)) begin
-        cmp_addr[b] <= comp_count[9:0];
-        lc_addr[b] <= edge_read ? 10'd0 : loc_count[10:1];
-      end else begin
-        cmp_addr[b] <= comp_rd_index[9:0];
-        lc_addr[b] <= loc_index[10:1];
-      end
-      if (comp_write && fill_bank == 1'(b)) begin
-        cmp_din[b] <= comp_data;
-      end
-      if (loc_write && fill_bank == 1'(b)) begin
-        lc_din[b] <= {loc_data, loc_even_im, loc_even_re};
-      end
-      if (soft_write && soft_target == 1'(b)) begin
-        sf_addr[b] <= soft_count[10:1];
-        sf_din[b] <= {soft_data, soft_even_im, soft_even_re};
-      end else begin
-        sf_addr[b] <= step_t[11:2];
-      end
-    end
-  end
-
-  // macro numbering of the memory test
-  always_comb begin
-    for (int b = 0; b < 2; b++) begin
-      for (int i = 0; i < 4; i++) begin
-        sram_men[4*b+i] = cmp_men[b][i];
-        sram_wen[4*b+i] = cmp_wen[b];
-        sram_ren[4*b+i] = cmp_ren[b];
-        sram_addr[4*b+i] = cmp_addr[b];
-        sram_din[4*b+i] = cmp_din[b];
-      end
-      for (int i = 0; i < 2; i++) begin
-        sram_men[8+2*b+i] = lc_men[b][i];
-        sram_wen[8+2*b+i] = lc_wen[b];
-        sram_ren[8+2*b+i] = lc_ren[b];
-        sram_addr[8+2*b+i] = lc_addr[b];
-        sram_din[8+2*b+i] = lc_din[b];
-      end
-      sram_men[12+b] = sf_men[b];
-      sram_wen[12+b] = sf_wen[b];
-      sram_ren[12+b] = sf_ren[b];
-      sram_addr[12+b] = sf_addr[b];
-      sram_din[12+b] = sf_din[b];
-    end
-  end
-
   // read pipelines: access, macro, read register, side register, centre
   logic [4:1] lrd_valid;
   logic [4:1] lrd_first;
@@ -661,10 +679,18 @@ module pcc_frame_ctrl (
   logic [4:1] srd_mem;
   logic [4:1] srd_half;
   logic [4:1] edge_stage;
+  logic [5:1] crd_valid;
   logic [1:0] crd_index [3:1];
 
-  logic [31:0] loc_side [2];
-  logic [31:0] soft_side [2];
+  logic        loc_pipe_clk;
+  logic        soft_pipe_clk;
+  logic        comp_pipe_clk;
+  logic        edge_clk;
+  logic        loc_word_read;
+  logic        soft_word_read;
+  logic        loc_last_load;
+  logic [31:0] loc_side_word [2];
+  logic [31:0] soft_side_word [2];
   logic [31:0] comp_select;
   logic [31:0] comp_carry;
   logic [31:0] loc_last_word;
@@ -672,23 +698,34 @@ module pcc_frame_ctrl (
   logic [31:0] loc_next_word;
   logic        edge_zero;
 
+  // the rotator and interpolator see only the steps of sweeps that use their samples
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lrd_valid <= '0;
       srd_valid <= '0;
+      crd_valid <= '0;
       edge_stage <= '0;
       loc_out_valid <= 1'b0;
       soft_out_valid <= 1'b0;
     end else begin
-      lrd_valid <= {lrd_valid[3:1], step_valid};
-      srd_valid <= {srd_valid[3:1], step_valid};
+      lrd_valid <= {lrd_valid[3:1], loc_step};
+      srd_valid <= {srd_valid[3:1], soft_step};
+      crd_valid <= {crd_valid[4:1], comp_read};
       edge_stage <= {edge_stage[3:1], edge_read};
       loc_out_valid <= lrd_valid[4];
       soft_out_valid <= srd_valid[4];
     end
   end
 
-  always_ff @(posedge clk) begin
+  // local pipeline and centre select
+  pcc_clock_gate u_loc_pipe_gate (
+    .clk     (root_clk),
+    .en      (unit_en & (loc_step | (|lrd_valid))),
+    .test_en (scan_en),
+    .gclk    (loc_pipe_clk)
+  );
+
+  always_ff @(posedge loc_pipe_clk) begin
     lrd_first <= {lrd_first[3:1], step_t == 13'd0};
     lrd_half <= {lrd_half[3:1], loc_index[0]};
     lrd_macro <= {lrd_macro[2:1], loc_index[11]};
@@ -697,45 +734,30 @@ module pcc_frame_ctrl (
     for (int k = 2; k <= 4; k++) begin
       lrd_class[k] <= lrd_class[k-1];
     end
-    srd_first <= {srd_first[3:1], step_t == 13'd0};
-    srd_shift <= {srd_shift[3:1], ~step_t[0]};
-    srd_odd <= {srd_odd[3:1], step_t[0]};
-    srd_zero <= {srd_zero[3:1], step_kind != KIND_CORR_S || step_t < 13'd8 || step_t > 13'd4103};
-    srd_mem <= {srd_mem[3:1], step_kind == KIND_CORR_S && step_t < 13'd4096};
-    srd_half <= {srd_half[3:1], step_t[1]};
-    crd_index[1] <= comp_rd_index[11:10];
-    crd_index[2] <= crd_index[1];
-    crd_index[3] <= crd_index[2];
-  end
-
-  // side registers at each end of the south edge
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < 2; b++) begin
-      if (work_bank == 1'(b) && lrd_macro[3]) begin
-        loc_side[b] <= sram_dout[8+2*b+1];
-      end else begin
-        loc_side[b] <= sram_dout[8+2*b];
-      end
-      soft_side[b] <= sram_dout[12+b];
-    end
-  end
-
-  // composite bank select and transport south
-  always_ff @(posedge clk) begin
-    comp_select <= sram_dout[4*work_bank+crd_index[3]];
-    comp_carry <= comp_select;
-    comp_out <= comp_carry;
-  end
-
-  // centre select of the local sample and soft symbol
-  always_ff @(posedge clk) begin
     loc_out_first <= lrd_first[4];
     case (lrd_class[4])
-      LOC_MEM: loc_out_sample <= lrd_half[4] ? loc_side[work_bank][31:16] : loc_side[work_bank][15:0];
+      LOC_MEM: loc_out_sample <= lrd_half[4] ? loc_side_word[work_bank][31:16] : loc_side_word[work_bank][15:0];
       LOC_PREV: loc_out_sample <= lrd_half[4] ? loc_prev_word[31:16] : loc_prev_word[15:0];
       LOC_NEXT: loc_out_sample <= lrd_half[4] ? loc_next_word[31:16] : loc_next_word[15:0];
       default: loc_out_sample <= 16'd0;
     endcase
+  end
+
+  // soft pipeline and centre select
+  pcc_clock_gate u_soft_pipe_gate (
+    .clk     (root_clk),
+    .en      (unit_en & (soft_step | (|srd_valid))),
+    .test_en (scan_en),
+    .gclk    (soft_pipe_clk)
+  );
+
+  always_ff @(posedge soft_pipe_clk) begin
+    srd_first <= {srd_first[3:1], step_t == 13'd0};
+    srd_shift <= {srd_shift[3:1], ~step_t[0]};
+    srd_odd <= {srd_odd[3:1], step_t[0]};
+    srd_zero <= {srd_zero[3:1], step_t < 13'd8 || step_t > 13'd4103};
+    srd_mem <= {srd_mem[3:1], step_t < 13'd4096};
+    srd_half <= {srd_half[3:1], step_t[1]};
     soft_out_clear <= srd_first[4];
     soft_out_shift <= srd_shift[4];
     soft_out_odd <= srd_odd[4];
@@ -743,16 +765,199 @@ module pcc_frame_ctrl (
     if (!srd_mem[4]) begin
       soft_out_symbol <= 16'd0;
     end else if (srd_half[4]) begin
-      soft_out_symbol <= soft_side[pass_buffer][31:16];
+      soft_out_symbol <= soft_side_word[pass_buffer][31:16];
     end else begin
-      soft_out_symbol <= soft_side[pass_buffer][15:0];
+      soft_out_symbol <= soft_side_word[pass_buffer][15:0];
     end
+  end
+
+  // composite bank select and transport south
+  pcc_clock_gate u_comp_pipe_gate (
+    .clk     (root_clk),
+    .en      (unit_en & (comp_read | (|crd_valid))),
+    .test_en (scan_en),
+    .gclk    (comp_pipe_clk)
+  );
+
+  always_ff @(posedge comp_pipe_clk) begin
+    crd_index[1] <= comp_rd_index[11:10];
+    crd_index[2] <= crd_index[1];
+    crd_index[3] <= crd_index[2];
+    comp_select <= sram_dout[4*work_bank+crd_index[3]];
+    comp_carry <= comp_select;
+    comp_out <= comp_carry;
+  end
+
+  // side registers at each end of the south edge, loaded only from a new read
+  assign loc_word_read = lrd_valid[3] & (lrd_class[3] == LOC_MEM) & ~lrd_half[3];
+  assign soft_word_read = srd_valid[3] & srd_mem[3] & ~srd_half[3] & srd_shift[3];
+
+  // write data, addresses and side registers of each bank
+  for (genvar b = 0; b < 2; b++) begin : g_bank
+    logic        filling;
+    logic        cmp_addr_clk;
+    logic        cmp_din_clk;
+    logic        lc_addr_clk;
+    logic        lc_din_clk;
+    logic        sf_addr_clk;
+    logic        sf_din_clk;
+    logic        loc_side_clk;
+    logic        soft_side_clk;
+    logic [9:0]  cmp_addr;
+    logic [31:0] cmp_din;
+    logic [9:0]  lc_addr;
+    logic [31:0] lc_din;
+    logic [9:0]  sf_addr;
+    logic [31:0] sf_din;
+    logic [31:0] loc_side;
+    logic [31:0] soft_side;
+
+    assign filling = (fill_bank == 1'(b));
+
+    pcc_clock_gate u_cmp_addr_gate (
+      .clk     (root_clk),
+      .en      (unit_en & (filling ? comp_write : comp_read)),
+      .test_en (scan_en),
+      .gclk    (cmp_addr_clk)
+    );
+
+    pcc_clock_gate u_cmp_din_gate (
+      .clk     (root_clk),
+      .en      (unit_en & (filling & comp_write)),
+      .test_en (scan_en),
+      .gclk    (cmp_din_clk)
+    );
+
+    pcc_clock_gate u_lc_addr_gate (
+      .clk     (root_clk),
+      .en      (unit_en & (filling ? (loc_write | edge_read) : loc_read)),
+      .test_en (scan_en),
+      .gclk    (lc_addr_clk)
+    );
+
+    pcc_clock_gate u_lc_din_gate (
+      .clk     (root_clk),
+      .en      (unit_en & (filling & loc_write)),
+      .test_en (scan_en),
+      .gclk    (lc_din_clk)
+    );
+
+    pcc_clock_gate u_sf_addr_gate (
+      .clk     (root_clk),
+      .en      (unit_en & ((soft_write & (soft_target == 1'(b))) | (soft_read & (pass_buffer == 1'(b))))),
+      .test_en (scan_en),
+      .gclk    (sf_addr_clk)
+    );
+
+    pcc_clock_gate u_sf_din_gate (
+      .clk     (root_clk),
+      .en      (unit_en & (soft_write & (soft_target == 1'(b)))),
+      .test_en (scan_en),
+      .gclk    (sf_din_clk)
+    );
+
+    always_ff @(posedge cmp_addr_clk) begin
+      if (filling) begin
+        cmp_addr <= comp_count[9:0];
+      end else begin
+        cmp_addr <= comp_rd_index[9:0];
+      end
+    end
+
+    always_ff @(posedge cmp_din_clk) begin
+      cmp_din <= comp_data;
+    end
+
+    always_ff @(posedge lc_addr_clk) begin
+      if (filling) begin
+        lc_addr <= edge_read ? 10'd0 : loc_count[10:1];
+      end else begin
+        lc_addr <= loc_index[10:1];
+      end
+    end
+
+    always_ff @(posedge lc_din_clk) begin
+      lc_din <= {loc_data, loc_even_im, loc_even_re};
+    end
+
+    always_ff @(posedge sf_addr_clk) begin
+      if (soft_write && soft_target == 1'(b)) begin
+        sf_addr <= soft_count[10:1];
+      end else begin
+        sf_addr <= step_t[11:2];
+      end
+    end
+
+    always_ff @(posedge sf_din_clk) begin
+      sf_din <= {soft_data, soft_even_im, soft_even_re};
+    end
+
+    // macro numbering of the memory test
+    for (genvar i = 0; i < 4; i++) begin : g_comp
+      assign sram_men[4*b+i] = cmp_men[b][i];
+      assign sram_wen[4*b+i] = cmp_wen[b];
+      assign sram_ren[4*b+i] = cmp_ren[b];
+      assign sram_addr[4*b+i] = cmp_addr;
+      assign sram_din[4*b+i] = cmp_din;
+    end
+
+    for (genvar i = 0; i < 2; i++) begin : g_loc
+      assign sram_men[8+2*b+i] = lc_men[b][i];
+      assign sram_wen[8+2*b+i] = lc_wen[b];
+      assign sram_ren[8+2*b+i] = lc_ren[b];
+      assign sram_addr[8+2*b+i] = lc_addr;
+      assign sram_din[8+2*b+i] = lc_din;
+    end
+
+    assign sram_men[12+b] = sf_men[b];
+    assign sram_wen[12+b] = sf_wen[b];
+    assign sram_ren[12+b] = sf_ren[b];
+    assign sram_addr[12+b] = sf_addr;
+    assign sram_din[12+b] = sf_din;
+
+    // the work bank's side register takes the word of its even sample, the fill bank's the edge word
+    pcc_clock_gate u_loc_side_gate (
+      .clk     (root_clk),
+      .en      (unit_en & ((work_bank == 1'(b)) ? loc_word_read : edge_stage[3])),
+      .test_en (scan_en),
+      .gclk    (loc_side_clk)
+    );
+
+    pcc_clock_gate u_soft_side_gate (
+      .clk     (root_clk),
+      .en      (unit_en & (soft_word_read & (pass_buffer == 1'(b)))),
+      .test_en (scan_en),
+      .gclk    (soft_side_clk)
+    );
+
+    always_ff @(posedge loc_side_clk) begin
+      if (work_bank == 1'(b) && lrd_macro[3]) begin
+        loc_side <= sram_dout[8+2*b+1];
+      end else begin
+        loc_side <= sram_dout[8+2*b];
+      end
+    end
+
+    always_ff @(posedge soft_side_clk) begin
+      soft_side <= sram_dout[12+b];
+    end
+
+    assign loc_side_word[b] = loc_side;
+    assign soft_side_word[b] = soft_side;
   end
 
   // frame edge words
   assign edge_zero = edge_issue & ~edge_read;
+  assign loc_last_load = lrd_valid[4] & lrd_last_word[4];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  pcc_clock_gate u_edge_gate (
+    .clk     (root_clk),
+    .en      (unit_en & (in_reset | bist_finish | loc_last_load | swap | edge_zero | edge_stage[4])),
+    .test_en (scan_en),
+    .gclk    (edge_clk)
+  );
+
+  always_ff @(posedge edge_clk or negedge rst_n) begin
     if (!rst_n) begin
       loc_last_word <= '0;
       loc_prev_word <= '0;
@@ -762,8 +967,8 @@ module pcc_frame_ctrl (
       loc_prev_word <= '0;
       loc_next_word <= '0;
     end else begin
-      if (lrd_valid[4] && lrd_last_word[4]) begin
-        loc_last_word <= loc_side[work_bank];
+      if (loc_last_load) begin
+        loc_last_word <= loc_side_word[work_bank];
       end
       if (swap) begin
         loc_prev_word <= loc_last_word;
@@ -771,7 +976,7 @@ module pcc_frame_ctrl (
       if (edge_zero) begin
         loc_next_word <= (loc_count == 13'd1 && !loc_discard) ? {16'd0, loc_even_im, loc_even_re} : 32'd0;
       end else if (edge_stage[4]) begin
-        loc_next_word <= loc_side[fill_bank];
+        loc_next_word <= loc_side_word[fill_bank];
       end
     end
   end

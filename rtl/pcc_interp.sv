@@ -1,7 +1,11 @@
 module pcc_interp (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               root_clk,
+  input  logic               unit_en,
+  input  logic               scan_en,
   input  logic               in_valid,
+  input  logic               in_use,
   input  logic               in_clear,
   input  logic               in_shift,
   input  logic               in_odd,
@@ -49,14 +53,52 @@ module pcc_interp (
   logic signed [15:0] round_re;
   logic signed [15:0] round_im;
 
-  // symbol window, newest in entry 0
+  logic               go;
+  logic               line_load;
+  logic               line_moved;
+  logic               pre_moved;
+  logic [5:1]         active;
+  logic               line_clk;
+  logic               pre_clk;
+  logic               product_clk;
+  logic               sum_clk;
+  logic               round_clk;
+  logic               output_clk;
+
+  // a sweep that does not read s leaves the filter still; every sweep starts with a clear
+  assign go = in_valid & in_use;
+  assign line_load = go & (in_shift | in_clear);
+
+  // the pre-add and the products load only after the window has moved; both
+  // flags are set in reset, so that those registers take the cleared window
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line_moved <= 1'b1;
+      pre_moved <= 1'b1;
+      active <= '0;
+    end else begin
+      line_moved <= line_load;
+      pre_moved <= line_moved;
+      active <= {active[4:1], go};
+    end
+  end
+
+  // symbol window, newest in entry 0; the gate opens in reset, so that the asynchronous
+  // reset also acts at an edge
+  pcc_clock_gate u_line_gate (
+    .clk     (root_clk),
+    .en      (unit_en & (line_load | ~rst_n)),
+    .test_en (scan_en),
+    .gclk    (line_clk)
+  );
+
+  always_ff @(posedge line_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 0; i < 9; i++) begin
         line_re[i] <= '0;
         line_im[i] <= '0;
       end
-    end else if (in_valid && (in_shift || in_clear)) begin
+    end else begin
       line_re[0] <= in_shift ? in_symbol[7:0] : 8'd0;
       line_im[0] <= in_shift ? in_symbol[15:8] : 8'd0;
       for (int i = 1; i < 9; i++) begin
@@ -78,7 +120,14 @@ module pcc_interp (
   end
 
   // symmetric pre-add
-  always_ff @(posedge clk) begin
+  pcc_clock_gate u_pre_gate (
+    .clk     (root_clk),
+    .en      (unit_en & line_moved),
+    .test_en (scan_en),
+    .gclk    (pre_clk)
+  );
+
+  always_ff @(posedge pre_clk) begin
     even_re[0] <= 9'($signed(line_re[4]));
     even_im[0] <= 9'($signed(line_im[4]));
     for (int i = 1; i < 5; i++) begin
@@ -92,7 +141,14 @@ module pcc_interp (
   end
 
   // constant products, summed in pairs
-  always_ff @(posedge clk) begin
+  pcc_clock_gate u_product_gate (
+    .clk     (root_clk),
+    .en      (unit_en & pre_moved),
+    .test_en (scan_en),
+    .gclk    (product_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
     even_a_re <= 25'(even_re[0]) * 25'(G0) + 25'(even_re[1]) * 25'(G2) + 25'(even_re[2]) * 25'(G4);
     even_a_im <= 25'(even_im[0]) * 25'(G0) + 25'(even_im[1]) * 25'(G2) + 25'(even_im[2]) * 25'(G4);
     even_b_re <= 25'(even_re[3]) * 25'(G6) + 25'(even_re[4]) * 25'(G8);
@@ -104,7 +160,14 @@ module pcc_interp (
   end
 
   // branch for the phase of this sample
-  always_ff @(posedge clk) begin
+  pcc_clock_gate u_sum_gate (
+    .clk     (root_clk),
+    .en      (unit_en & active[3]),
+    .test_en (scan_en),
+    .gclk    (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
     if (odd3) begin
       sum_re <= 26'(odd_a_re) + 26'(odd_b_re);
       sum_im <= 26'(odd_a_im) + 26'(odd_b_im);
@@ -115,12 +178,26 @@ module pcc_interp (
   end
 
   // round by 10, saturate, blank outside the frame
-  always_ff @(posedge clk) begin
+  pcc_clock_gate u_round_gate (
+    .clk     (root_clk),
+    .en      (unit_en & active[4]),
+    .test_en (scan_en),
+    .gclk    (round_clk)
+  );
+
+  always_ff @(posedge round_clk) begin
     round_re <= 16'((sum_re + 26'sd512) >>> 10);
     round_im <= 16'((sum_im + 26'sd512) >>> 10);
   end
 
-  always_ff @(posedge clk) begin
+  pcc_clock_gate u_output_gate (
+    .clk     (root_clk),
+    .en      (unit_en & active[5]),
+    .test_en (scan_en),
+    .gclk    (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
     out_re <= zero5 ? 12'sd0 : sat12(round_re);
     out_im <= zero5 ? 12'sd0 : sat12(round_im);
   end

@@ -1,6 +1,9 @@
 module pcc_lane (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               root_clk,
+  input  logic               unit_en,
+  input  logic               scan_en,
   input  logic               in_valid,
   input  logic               in_first,
   input  logic               in_conj,
@@ -21,6 +24,12 @@ module pcc_lane (
   output logic signed [40:0] gather_out_im
 );
 
+  logic               operand_clk;
+  logic               partial_clk;
+  logic               product_clk;
+  logic               acc_clk;
+  logic               gather_clk;
+
   logic               op_valid;
   logic               op_first;
   logic               op_conj;
@@ -31,6 +40,7 @@ module pcc_lane (
 
   logic               pp_valid;
   logic               pp_first;
+  logic               pp_conj;
   logic signed [16:0] a_sum;
   logic signed [12:0] b_sum;
   logic signed [12:0] b_diff;
@@ -41,6 +51,7 @@ module pcc_lane (
   logic signed [28:0] pp_imag;
 
   logic               prod_first;
+  logic               prod_conj;
   logic signed [28:0] sum_re;
   logic signed [28:0] sum_im;
 
@@ -62,7 +73,15 @@ module pcc_lane (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // an idle lane holds its operands, so that its multipliers stay still
+  pcc_clock_gate u_operand_gate (
+    .clk     (root_clk),
+    .en      (unit_en & in_valid),
+    .test_en (scan_en),
+    .gclk    (operand_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
     op_first <= in_first;
     op_conj <= in_conj;
     op_a_re <= in_a_re;
@@ -86,8 +105,16 @@ module pcc_lane (
     end
   end
 
-  always_ff @(posedge clk) begin
+  pcc_clock_gate u_partial_gate (
+    .clk     (root_clk),
+    .en      (unit_en & op_valid),
+    .test_en (scan_en),
+    .gclk    (partial_clk)
+  );
+
+  always_ff @(posedge partial_clk) begin
     pp_first <= op_first;
+    pp_conj <= op_conj;
     pp_common <= op_b_re * a_sum;
     pp_real <= op_a_im * b_real;
     pp_imag <= op_a_re * b_imag;
@@ -105,8 +132,16 @@ module pcc_lane (
     end
   end
 
-  always_ff @(posedge clk) begin
+  pcc_clock_gate u_product_gate (
+    .clk     (root_clk),
+    .en      (unit_en & pp_valid),
+    .test_en (scan_en),
+    .gclk    (product_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
     prod_first <= pp_first;
+    prod_conj <= pp_conj;
     prod_re <= sum_re;
     prod_im <= sum_im;
   end
@@ -144,24 +179,38 @@ module pcc_lane (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (prod_valid) begin
-      if (prod_first) begin
-        acc_re <= 41'(prod_re);
-        acc_im <= 41'(prod_im);
-      end else begin
-        acc_re <= {acc_re[40:29] ^ flip_re, low_re[28:0]};
-        acc_im <= {acc_im[40:29] ^ flip_im, low_im[28:0]};
-      end
+  // the gate replaces the hold select, so the one-cycle loop keeps only the load select;
+  // cancellation products (a * b) are never gathered, so they leave the accumulator alone
+  pcc_clock_gate u_acc_gate (
+    .clk     (root_clk),
+    .en      (unit_en & (prod_valid & prod_conj)),
+    .test_en (scan_en),
+    .gclk    (acc_clk)
+  );
+
+  always_ff @(posedge acc_clk) begin
+    if (prod_first) begin
+      acc_re <= 41'(prod_re);
+      acc_im <= 41'(prod_im);
+    end else begin
+      acc_re <= {acc_re[40:29] ^ flip_re, low_re[28:0]};
+      acc_im <= {acc_im[40:29] ^ flip_im, low_im[28:0]};
     end
   end
 
   // gather chain
-  always_ff @(posedge clk) begin
+  pcc_clock_gate u_gather_gate (
+    .clk     (root_clk),
+    .en      (unit_en & (gather_load | gather_shift)),
+    .test_en (scan_en),
+    .gclk    (gather_clk)
+  );
+
+  always_ff @(posedge gather_clk) begin
     if (gather_load) begin
       gather_out_re <= acc_re;
       gather_out_im <= acc_im;
-    end else if (gather_shift) begin
+    end else begin
       gather_out_re <= gather_in_re;
       gather_out_im <= gather_in_im;
     end

@@ -3,6 +3,9 @@ module pcc_operand_hub #(
 ) (
   input  logic                            clk,
   input  logic                            rst_n,
+  input  logic                            root_clk,
+  input  logic                            unit_en,
+  input  logic                            scan_en,
 
   input  logic                            step_valid,
   input  logic [12:0]                     step_t,
@@ -27,6 +30,8 @@ module pcc_operand_hub #(
   input  logic [LANES-1:0][28:0]          prod_re,
   input  logic [LANES-1:0][28:0]          prod_im,
   output logic                            gather_load,
+  output logic                            x_use,
+  output logic                            s_use,
 
   output logic                            y_valid,
   output logic signed [21:0]              y_re,
@@ -60,6 +65,23 @@ module pcc_operand_hub #(
   logic [1:0]                line_kind;
   logic [2:0]                line_sweep;
   logic                      second_beat;
+  logic                      info_clk;
+  logic                      info_change;
+  logic [3:0]                info_settle;
+  logic                      x_line_clk;
+  logic                      s_line_clk;
+
+  // sweeps that read x from its delay line
+  function automatic logic uses_x(input logic [1:0] kind, input logic [2:0] sweep);
+    logic used;
+    used = (kind != KIND_CORR_S);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (kind == KIND_CORR_S && int'(sweep) * LANES + lane >= 10 && int'(sweep) * LANES + lane < 19) begin
+        used = 1'b1;
+      end
+    end
+    return used;
+  endfunction
 
   // step information, delayed to meet x and s
   always_ff @(posedge clk or negedge rst_n) begin
@@ -70,7 +92,29 @@ module pcc_operand_hub #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // the information changes a few times a sweep; after a change the line shifts
+  // until every stage holds the new value, and a shift after that changes nothing
+  assign info_change = (d_beat[1] != (step_t >= 13'd10)) || (d_first[1] != (step_t == 13'd10)) ||
+                       (d_last[1] != (step_t == 13'd4105)) || (d_kind[1] != step_kind) || (d_sweep[1] != step_sweep);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      info_settle <= 4'(STEP_DELAY);
+    end else if (info_change) begin
+      info_settle <= 4'(STEP_DELAY);
+    end else if (info_settle != 4'd0) begin
+      info_settle <= info_settle - 4'd1;
+    end
+  end
+
+  pcc_clock_gate u_info_gate (
+    .clk     (root_clk),
+    .en      (unit_en & (info_change | (info_settle != 4'd0))),
+    .test_en (scan_en),
+    .gclk    (info_clk)
+  );
+
+  always_ff @(posedge info_clk) begin
     d_beat <= {d_beat[STEP_DELAY-1:1], step_t >= 13'd10};
     d_first <= {d_first[STEP_DELAY-1:1], step_t == 13'd10};
     d_last <= {d_last[STEP_DELAY-1:1], step_t == 13'd4105};
@@ -80,7 +124,16 @@ module pcc_operand_hub #(
       d_kind[k] <= d_kind[k-1];
       d_sweep[k] <= d_sweep[k-1];
     end
+    line_first <= d_first[STEP_DELAY];
+    line_last <= d_last[STEP_DELAY];
+    line_kind <= d_kind[STEP_DELAY];
+    line_sweep <= d_sweep[STEP_DELAY];
   end
+
+  // the frame control delivers a step's local and soft samples five cycles after issue,
+  // so stage 5 meets them; a change of that delay must move these taps
+  assign x_use = uses_x(d_kind[5], d_sweep[5]);
+  assign s_use = (d_kind[5] == KIND_CORR_S);
 
   // delay lines: x over n+4 to n-4, s over n+2 to n-4
   always_ff @(posedge clk or negedge rst_n) begin
@@ -91,25 +144,38 @@ module pcc_operand_hub #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (d_valid[STEP_DELAY]) begin
-      x_line_re[0] <= x_re;
-      x_line_im[0] <= x_im;
-      for (int i = 1; i < 9; i++) begin
-        x_line_re[i] <= x_line_re[i-1];
-        x_line_im[i] <= x_line_im[i-1];
-      end
-      s_line_re[0] <= s_re;
-      s_line_im[0] <= s_im;
-      for (int i = 1; i < 7; i++) begin
-        s_line_re[i] <= s_line_re[i-1];
-        s_line_im[i] <= s_line_im[i-1];
-      end
+  // a line stands still in a sweep that does not read it; the ten fill steps of
+  // the next sweep that reads it replace every entry before its first beat
+  pcc_clock_gate u_x_line_gate (
+    .clk     (root_clk),
+    .en      (unit_en & (d_valid[STEP_DELAY] & uses_x(d_kind[STEP_DELAY], d_sweep[STEP_DELAY]))),
+    .test_en (scan_en),
+    .gclk    (x_line_clk)
+  );
+
+  always_ff @(posedge x_line_clk) begin
+    x_line_re[0] <= x_re;
+    x_line_im[0] <= x_im;
+    for (int i = 1; i < 9; i++) begin
+      x_line_re[i] <= x_line_re[i-1];
+      x_line_im[i] <= x_line_im[i-1];
     end
-    line_first <= d_first[STEP_DELAY];
-    line_last <= d_last[STEP_DELAY];
-    line_kind <= d_kind[STEP_DELAY];
-    line_sweep <= d_sweep[STEP_DELAY];
+  end
+
+  pcc_clock_gate u_s_line_gate (
+    .clk     (root_clk),
+    .en      (unit_en & (d_valid[STEP_DELAY] & (d_kind[STEP_DELAY] == KIND_CORR_S))),
+    .test_en (scan_en),
+    .gclk    (s_line_clk)
+  );
+
+  always_ff @(posedge s_line_clk) begin
+    s_line_re[0] <= s_re;
+    s_line_im[0] <= s_im;
+    for (int i = 1; i < 7; i++) begin
+      s_line_re[i] <= s_line_re[i-1];
+      s_line_im[i] <= s_line_im[i-1];
+    end
   end
 
   // correlation operands: a * conj(b)
@@ -179,6 +245,11 @@ module pcc_operand_hub #(
     logic        beat_conj;
     logic [31:0] beat_a;
     logic [23:0] beat_b;
+    logic        operand_clk;
+    logic        operand_first;
+    logic        operand_conj;
+    logic [31:0] operand_a;
+    logic [23:0] operand_b;
 
     always_comb begin
       beat_valid = 1'b0;
@@ -222,14 +293,27 @@ module pcc_operand_hub #(
       end
     end
 
-    always_ff @(posedge clk) begin
-      lane_first[lane] <= line_first | ~beat_conj;
-      lane_conj[lane] <= beat_conj;
-      lane_a_re[lane] <= beat_a[15:0];
-      lane_a_im[lane] <= beat_a[31:16];
-      lane_b_re[lane] <= beat_b[11:0];
-      lane_b_im[lane] <= beat_b[23:12];
+    // an idle lane keeps its last operands instead of zeros
+    pcc_clock_gate u_operand_gate (
+      .clk     (root_clk),
+      .en      (unit_en & beat_valid),
+      .test_en (scan_en),
+      .gclk    (operand_clk)
+    );
+
+    always_ff @(posedge operand_clk) begin
+      operand_first <= line_first | ~beat_conj;
+      operand_conj <= beat_conj;
+      operand_a <= beat_a;
+      operand_b <= beat_b;
     end
+
+    assign lane_first[lane] = operand_first;
+    assign lane_conj[lane] = operand_conj;
+    assign lane_a_re[lane] = operand_a[15:0];
+    assign lane_a_im[lane] = operand_a[31:16];
+    assign lane_b_re[lane] = operand_b[11:0];
+    assign lane_b_im[lane] = operand_b[23:12];
   end
 
   // four lanes take a second cycle for the fifth tap
@@ -261,8 +345,10 @@ module pcc_operand_hub #(
   end
 
   // replica adder tree over the lane product registers
-  logic signed [28:0] tap_prod_re [5];
-  logic signed [28:0] tap_prod_im [5];
+  logic signed [28:0] tap_prod_re [4];
+  logic signed [28:0] tap_prod_im [4];
+  logic signed [28:0] tap_fifth_re;
+  logic signed [28:0] tap_fifth_im;
   logic               tree_first;
   logic               tree_second;
   logic signed [29:0] pair01_re;
@@ -274,6 +360,11 @@ module pcc_operand_hub #(
   logic               sum_ready;
   logic signed [31:0] total_re;
   logic signed [31:0] total_im;
+  logic               tap_first_clk;
+  logic               tap_second_clk;
+  logic               pair_clk;
+  logic               single_clk;
+  logic               replica_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -289,36 +380,73 @@ module pcc_operand_hub #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 5; i++) begin
-      if (i < LANES) begin
-        tap_prod_re[i] <= prod_re[i];
-        tap_prod_im[i] <= prod_im[i];
-      end else begin
-        tap_prod_re[i] <= prod_re[0];
-        tap_prod_im[i] <= prod_im[0];
-      end
+  // the tree takes the products of cancellation beats only, so correlation
+  // products never reach its adders
+  pcc_clock_gate u_tap_first_gate (
+    .clk     (root_clk),
+    .en      (unit_en & replica_first[15]),
+    .test_en (scan_en),
+    .gclk    (tap_first_clk)
+  );
+
+  always_ff @(posedge tap_first_clk) begin
+    for (int i = 0; i < 4; i++) begin
+      tap_prod_re[i] <= prod_re[i];
+      tap_prod_im[i] <= prod_im[i];
     end
   end
 
+  // with four lanes the fifth product is lane 0's second beat
+  pcc_clock_gate u_tap_second_gate (
+    .clk     (root_clk),
+    .en      (unit_en & ((LANES == 4) ? replica_second[15] : replica_first[15])),
+    .test_en (scan_en),
+    .gclk    (tap_second_clk)
+  );
+
+  always_ff @(posedge tap_second_clk) begin
+    tap_fifth_re <= prod_re[(LANES > 4) ? 4 : 0];
+    tap_fifth_im <= prod_im[(LANES > 4) ? 4 : 0];
+  end
+
   // with four lanes the pairs hold the first beat while the fifth product follows
-  always_ff @(posedge clk) begin
-    if (LANES != 4 || tree_first) begin
-      pair01_re <= 30'(tap_prod_re[0]) + 30'(tap_prod_re[1]);
-      pair01_im <= 30'(tap_prod_im[0]) + 30'(tap_prod_im[1]);
-      pair23_re <= 30'(tap_prod_re[2]) + 30'(tap_prod_re[3]);
-      pair23_im <= 30'(tap_prod_im[2]) + 30'(tap_prod_im[3]);
-    end
-    if (LANES != 4 || tree_second) begin
-      single4_re <= 32'(tap_prod_re[4]);
-      single4_im <= 32'(tap_prod_im[4]);
-    end
+  pcc_clock_gate u_pair_gate (
+    .clk     (root_clk),
+    .en      (unit_en & tree_first),
+    .test_en (scan_en),
+    .gclk    (pair_clk)
+  );
+
+  always_ff @(posedge pair_clk) begin
+    pair01_re <= 30'(tap_prod_re[0]) + 30'(tap_prod_re[1]);
+    pair01_im <= 30'(tap_prod_im[0]) + 30'(tap_prod_im[1]);
+    pair23_re <= 30'(tap_prod_re[2]) + 30'(tap_prod_re[3]);
+    pair23_im <= 30'(tap_prod_im[2]) + 30'(tap_prod_im[3]);
+  end
+
+  pcc_clock_gate u_single_gate (
+    .clk     (root_clk),
+    .en      (unit_en & ((LANES == 4) ? tree_second : tree_first)),
+    .test_en (scan_en),
+    .gclk    (single_clk)
+  );
+
+  always_ff @(posedge single_clk) begin
+    single4_re <= 32'(tap_fifth_re);
+    single4_im <= 32'(tap_fifth_im);
   end
 
   assign total_re = 32'(pair01_re) + 32'(pair23_re) + single4_re + 32'sd512;
   assign total_im = 32'(pair01_im) + 32'(pair23_im) + single4_im + 32'sd512;
 
-  always_ff @(posedge clk) begin
+  pcc_clock_gate u_replica_gate (
+    .clk     (root_clk),
+    .en      (unit_en & sum_ready),
+    .test_en (scan_en),
+    .gclk    (replica_clk)
+  );
+
+  always_ff @(posedge replica_clk) begin
     y_re <= 22'(total_re >>> 10);
     y_im <= 22'(total_im >>> 10);
   end

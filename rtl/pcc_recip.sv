@@ -1,6 +1,9 @@
 module pcc_recip (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        root_clk,
+  input  logic        unit_en,
+  input  logic        scan_en,
   input  logic        start,
   input  logic [20:0] value,
   output logic        done,
@@ -14,6 +17,7 @@ module pcc_recip (
   logic [21:0] difference;
   logic [4:0]  count;
   logic        busy;
+  logic        divide_clk;
 
   // normalize
   always_comb begin
@@ -48,12 +52,19 @@ module pcc_recip (
     end
   end
 
-  always_ff @(posedge clk) begin
+  pcc_clock_gate u_divide_gate (
+    .clk     (root_clk),
+    .en      (unit_en & (start | busy)),
+    .test_en (scan_en),
+    .gclk    (divide_clk)
+  );
+
+  always_ff @(posedge divide_clk) begin
     if (start) begin
       divisor <= value << lead_zeros;
       shift <= lead_zeros;
       remainder <= 22'h100000;
-    end else if (busy) begin
+    end else begin
       if (!difference[21]) begin
         quotient <= {quotient[19:0], 1'b1};
         remainder <= {difference[20:0], 1'b0};

@@ -1,6 +1,9 @@
 module pcc_regs (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         root_clk,
+  input  logic         unit_en,
+  input  logic         scan_en,
 
   input  logic         reg_req,
   input  logic         reg_write,
@@ -72,6 +75,8 @@ module pcc_regs (
 
   logic [9:0]  word;
   logic        write;
+  logic        shadow_clk;
+  logic        active_clk;
 
   logic [23:0] freq_shadow;
   logic [2:0]  res_shift_shadow;
@@ -162,15 +167,23 @@ module pcc_regs (
     end
   end
 
-  // frame parameters, shadow and active
-  always_ff @(posedge clk or negedge rst_n) begin
+  // frame parameters, shadow and active; the gates open in reset, as the unit gates do,
+  // so that the asynchronous reset also acts at an edge
+  pcc_clock_gate u_shadow_gate (
+    .clk     (root_clk),
+    .en      (unit_en & (write | ~rst_n)),
+    .test_en (scan_en),
+    .gclk    (shadow_clk)
+  );
+
+  always_ff @(posedge shadow_clk or negedge rst_n) begin
     if (!rst_n) begin
       freq_shadow       <= '0;
       res_shift_shadow  <= '0;
       diag_floor_shadow <= DIAG_FLOOR_RESET;
       pass_guard_shadow <= PASS_GUARD_RESET;
       solve_iter_shadow <= SOLVE_ITER_RESET;
-    end else if (write) begin
+    end else begin
       case (word)
         FREQ: begin
           freq_shadow <= reg_wdata[23:0];
@@ -194,14 +207,21 @@ module pcc_regs (
   end
 
   // a swap takes the shadow as it stood before a write in the same cycle
-  always_ff @(posedge clk or negedge rst_n) begin
+  pcc_clock_gate u_active_gate (
+    .clk     (root_clk),
+    .en      (unit_en & (frame_swap | ~rst_n)),
+    .test_en (scan_en),
+    .gclk    (active_clk)
+  );
+
+  always_ff @(posedge active_clk or negedge rst_n) begin
     if (!rst_n) begin
       freq       <= '0;
       res_shift  <= '0;
       diag_floor <= DIAG_FLOOR_RESET;
       pass_guard <= PASS_GUARD_RESET;
       solve_iter <= SOLVE_ITER_RESET;
-    end else if (frame_swap) begin
+    end else begin
       freq       <= freq_shadow;
       res_shift  <= res_shift_shadow;
       diag_floor <= diag_floor_shadow;

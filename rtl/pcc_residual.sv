@@ -3,6 +3,9 @@ module pcc_residual #(
 ) (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               root_clk,
+  input  logic               unit_en,
+  input  logic               scan_en,
   input  logic [2:0]         res_shift,
   input  logic [1:0]         pass_number,
   input  logic               work_tag,
@@ -39,6 +42,8 @@ module pcc_residual #(
   logic [PW:0]        fill;
   logic               take;
   logic               load;
+  logic               diff_clk;
+  logic               data_clk;
 
   // subtract
   always_ff @(posedge clk or negedge rst_n) begin
@@ -60,7 +65,14 @@ module pcc_residual #(
     endcase
   end
 
-  always_ff @(posedge clk) begin
+  pcc_clock_gate u_diff_gate (
+    .clk     (root_clk),
+    .en      (unit_en & y_valid),
+    .test_en (scan_en),
+    .gclk    (diff_clk)
+  );
+
+  always_ff @(posedge diff_clk) begin
     diff_re <= 24'($signed(r_word[15:0])) - 24'(y_re) + 24'(round_bias);
     diff_im <= 24'($signed(r_word[31:16])) - 24'(y_im) + 24'(round_bias);
   end
@@ -118,13 +130,34 @@ module pcc_residual #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (diff_valid) begin
-      buffer[write_ptr] <= {sample == 12'd4095, out_im, out_re};
+  // one gate for each entry, opened only for its own write
+  for (genvar k = 0; k < DEPTH; k++) begin : g_entry
+    logic        entry_clk;
+    logic [24:0] entry;
+
+    pcc_clock_gate u_entry_gate (
+      .clk     (root_clk),
+      .en      (unit_en & (diff_valid & (write_ptr == PW'(k)))),
+      .test_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= {sample == 12'd4095, out_im, out_re};
     end
-    if (load) begin
-      res_tdata <= head[23:0];
-    end
+
+    assign buffer[k] = entry;
+  end
+
+  pcc_clock_gate u_data_gate (
+    .clk     (root_clk),
+    .en      (unit_en & load),
+    .test_en (scan_en),
+    .gclk    (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    res_tdata <= head[23:0];
   end
 
   assign res_tuser = {pass_number, work_tag};

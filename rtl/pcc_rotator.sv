@@ -1,8 +1,12 @@
 module pcc_rotator (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               root_clk,
+  input  logic               unit_en,
+  input  logic               scan_en,
   input  logic [23:0]        freq,
   input  logic               in_valid,
+  input  logic               in_use,
   input  logic               in_first,
   input  logic [15:0]        in_sample,
   output logic signed [11:0] out_re,
@@ -10,6 +14,16 @@ module pcc_rotator (
 );
 
   logic [23:0]        phase_start;
+  logic [23:0]        phase_next;
+  logic               go;
+  logic [5:2]         stage_valid;
+  logic               phase_start_clk;
+  logic               input_clk;
+  logic               table_clk;
+  logic               sample_clk;
+  logic               product_clk;
+  logic               sum_clk;
+  logic               output_clk;
   logic [13:0]        phase_low;
   logic               phase_carry;
   logic [9:0]         phase_high;
@@ -39,48 +53,84 @@ module pcc_rotator (
   logic signed [12:0] round_re;
   logic signed [12:0] round_im;
 
-  // the first sample of a sweep is n = -6
-  always_ff @(posedge clk) begin
-    phase_start <= 24'd0 - {freq[21:0], 2'b00} - {freq[22:0], 1'b0};
+  // the first sample of a sweep is n = -6; the register loads only when freq changes its value
+  assign phase_next = 24'd0 - {freq[21:0], 2'b00} - {freq[22:0], 1'b0};
+
+  pcc_clock_gate u_phase_start_gate (
+    .clk     (root_clk),
+    .en      (unit_en & (phase_next != phase_start)),
+    .test_en (scan_en),
+    .gclk    (phase_start_clk)
+  );
+
+  always_ff @(posedge phase_start_clk) begin
+    phase_start <= phase_next;
   end
 
-  // phase accumulator in two halves, the upper one a cycle behind with the carry
+  // a sweep that does not read x leaves the pipeline still; every sweep restarts the phase
+  assign go = in_valid & in_use;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      phase_low <= '0;
-      phase_carry <= 1'b0;
-      phase_high <= '0;
       valid1 <= 1'b0;
       first1 <= 1'b0;
+      stage_valid <= '0;
     end else begin
-      valid1 <= in_valid;
+      valid1 <= go;
       first1 <= in_first;
-      if (in_valid) begin
-        if (in_first) begin
-          phase_low <= phase_start[13:0];
-          phase_carry <= 1'b0;
-        end else begin
-          {phase_carry, phase_low} <= {1'b0, phase_low} + {1'b0, freq[13:0]};
-        end
-      end
-      if (valid1) begin
-        if (first1) begin
-          phase_high <= phase_start[23:14];
-        end else begin
-          phase_high <= phase_high + freq[23:14] + 10'(phase_carry);
-        end
-      end
+      stage_valid <= {stage_valid[4:2], valid1};
     end
   end
 
-  assign table_index = phase_high;
+  // phase accumulator in two halves, the upper one a cycle behind with the carry;
+  // its gates open in reset, so that the asynchronous reset also acts at an edge
+  pcc_clock_gate u_input_gate (
+    .clk     (root_clk),
+    .en      (unit_en & (go | ~rst_n)),
+    .test_en (scan_en),
+    .gclk    (input_clk)
+  );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge input_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase_low <= '0;
+      phase_carry <= 1'b0;
+    end else if (in_first) begin
+      phase_low <= phase_start[13:0];
+      phase_carry <= 1'b0;
+    end else begin
+      {phase_carry, phase_low} <= {1'b0, phase_low} + {1'b0, freq[13:0]};
+    end
+  end
+
+  always_ff @(posedge input_clk) begin
     l1_re <= in_sample[7:0];
     l1_im <= in_sample[15:8];
+  end
+
+  pcc_clock_gate u_table_gate (
+    .clk     (root_clk),
+    .en      (unit_en & (valid1 | ~rst_n)),
+    .test_en (scan_en),
+    .gclk    (table_clk)
+  );
+
+  always_ff @(posedge table_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase_high <= '0;
+    end else if (first1) begin
+      phase_high <= phase_start[23:14];
+    end else begin
+      phase_high <= phase_high + freq[23:14] + 10'(phase_carry);
+    end
+  end
+
+  always_ff @(posedge table_clk) begin
     l2_re <= l1_re;
     l2_im <= l1_im;
   end
+
+  assign table_index = phase_high;
 
   pcc_sincos u_sincos (
     .index   (table_index),
@@ -91,7 +141,14 @@ module pcc_rotator (
   );
 
   // the sign of the table entry moves to the local sample
-  always_ff @(posedge clk) begin
+  pcc_clock_gate u_sample_gate (
+    .clk     (root_clk),
+    .en      (unit_en & stage_valid[2]),
+    .test_en (scan_en),
+    .gclk    (sample_clk)
+  );
+
+  always_ff @(posedge sample_clk) begin
     cos3 <= $signed({1'b0, table_cos});
     sin3 <= $signed({1'b0, table_sin});
     sample_rc <= table_cos_neg ? -9'(l2_re) : 9'(l2_re);
@@ -101,14 +158,28 @@ module pcc_rotator (
   end
 
   // complex multiply
-  always_ff @(posedge clk) begin
+  pcc_clock_gate u_product_gate (
+    .clk     (root_clk),
+    .en      (unit_en & stage_valid[3]),
+    .test_en (scan_en),
+    .gclk    (product_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
     prod_rc <= 21'(sample_rc) * 21'(cos3);
     prod_is <= 21'(sample_is) * 21'(sin3);
     prod_rs <= 21'(sample_rs) * 21'(sin3);
     prod_ic <= 21'(sample_ic) * 21'(cos3);
   end
 
-  always_ff @(posedge clk) begin
+  pcc_clock_gate u_sum_gate (
+    .clk     (root_clk),
+    .en      (unit_en & stage_valid[4]),
+    .test_en (scan_en),
+    .gclk    (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
     sum_re <= 21'(prod_rc) - 21'(prod_is);
     sum_im <= 21'(prod_rs) + 21'(prod_ic);
   end
@@ -117,7 +188,14 @@ module pcc_rotator (
   assign round_re = 13'((sum_re + 21'sd128) >>> 8);
   assign round_im = 13'((sum_im + 21'sd128) >>> 8);
 
-  always_ff @(posedge clk) begin
+  pcc_clock_gate u_output_gate (
+    .clk     (root_clk),
+    .en      (unit_en & stage_valid[5]),
+    .test_en (scan_en),
+    .gclk    (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
     out_re <= sat12(round_re);
     out_im <= sat12(round_im);
   end

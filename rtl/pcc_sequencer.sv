@@ -4,6 +4,9 @@ module pcc_sequencer #(
 ) (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               root_clk,
+  input  logic               unit_en,
+  input  logic               scan_en,
 
   input  logic               pass_start,
   input  logic [1:0]         pass_start_number,
@@ -77,6 +80,11 @@ module pcc_sequencer #(
   logic [3:0]  gathers_done;
   logic [5:0]  lane_index;
   logic [5:0]  corr_limit;
+
+  logic        step_clk;
+  logic        first_clk;
+  logic        index_clk;
+  logic        gather_clk;
 
   // step issue
   assign output_step = (t >= 13'(FIRST_OUTPUT));
@@ -153,12 +161,17 @@ module pcc_sequencer #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issue) begin
-      step_t <= t;
-      step_kind <= kind;
-      step_sweep <= sweep;
-    end
+  pcc_clock_gate u_step_gate (
+    .clk     (root_clk),
+    .en      (unit_en & issue),
+    .test_en (scan_en),
+    .gclk    (step_clk)
+  );
+
+  always_ff @(posedge step_clk) begin
+    step_t <= t;
+    step_kind <= kind;
+    step_sweep <= sweep;
   end
 
   assign pass_done = res_last_done && state == S_FINISH;
@@ -183,11 +196,27 @@ module pcc_sequencer #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // the marker line is empty for most of a sweep, and shifting it then changes nothing
+  pcc_clock_gate u_first_gate (
+    .clk     (root_clk),
+    .en      (unit_en & ((t == 13'(FIRST_OUTPUT)) | (|read_first))),
+    .test_en (scan_en),
+    .gclk    (first_clk)
+  );
+
+  always_ff @(posedge first_clk) begin
     read_first <= {read_first[DELAY_CANCEL-1:1], t == 13'(FIRST_OUTPUT)};
-    if (read_tap_valid) begin
-      comp_rd_index <= read_tap_first ? 12'd0 : comp_rd_index + 12'd1;
-    end
+  end
+
+  pcc_clock_gate u_index_gate (
+    .clk     (root_clk),
+    .en      (unit_en & read_tap_valid),
+    .test_en (scan_en),
+    .gclk    (index_clk)
+  );
+
+  always_ff @(posedge index_clk) begin
+    comp_rd_index <= read_tap_first ? 12'd0 : comp_rd_index + 12'd1;
   end
 
   assign read_tap_valid = cancel_mode ? read_valid[DELAY_CANCEL] : read_valid[DELAY_CORR];
@@ -228,12 +257,17 @@ module pcc_sequencer #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (gather_active) begin
-      corr_index <= lane_index[4:0];
-      corr_re <= chain_re;
-      corr_im <= chain_im;
-    end
+  pcc_clock_gate u_gather_gate (
+    .clk     (root_clk),
+    .en      (unit_en & gather_active),
+    .test_en (scan_en),
+    .gclk    (gather_clk)
+  );
+
+  always_ff @(posedge gather_clk) begin
+    corr_index <= lane_index[4:0];
+    corr_re <= chain_re;
+    corr_im <= chain_im;
   end
 
   assign busy = (state != S_IDLE) | pass_start | gather_active | corr_wr | (|read_valid) | comp_rd_valid | step_valid;

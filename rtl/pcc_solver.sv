@@ -1,6 +1,9 @@
 module pcc_solver (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               root_clk,
+  input  logic               unit_en,
+  input  logic               scan_en,
   input  logic               corr_wr,
   input  logic [4:0]         corr_index,
   input  logic signed [40:0] corr_re,
@@ -179,6 +182,14 @@ module pcc_solver (
   logic [3:0]         acc_flip_re;
   logic [3:0]         acc_flip_im;
 
+  logic               store_clk;
+  logic               quotient_clk;
+  logic               p_hold_clk;
+  logic               acc_clk;
+  logic               acc_hold_clk;
+  logic               taps_clk;
+  logic               tap_write;
+
   function automatic logic [30:0] normalize(input logic [40:0] value, input logic wide);
     logic [5:0]  width;
     logic [4:0]  exponent;
@@ -235,26 +246,32 @@ module pcc_solver (
   assign {write_exp_re, write_mant_re} = normalize(corr_re, write_p);
   assign {write_exp_im, write_mant_im} = normalize(corr_im, write_p);
 
-  always_ff @(posedge clk) begin
-    if (corr_wr) begin
-      if (write_p) begin
-        p_mant_re[write_p_addr] <= write_mant_re;
-        p_mant_im[write_p_addr] <= write_mant_im;
-        p_exp_re[write_p_addr] <= write_exp_re[3:0];
-        p_exp_im[write_p_addr] <= write_exp_im[3:0];
-      end
-      if (write_r) begin
-        r_mant_re[write_r_addr] <= write_mant_re[21:0];
-        r_mant_im[write_r_addr] <= write_mant_im[21:0];
-        r_exp_re[write_r_addr] <= write_exp_re;
-        r_exp_im[write_r_addr] <= write_exp_im;
-      end
-      if (corr_index == 5'd5) begin
-        diag_x <= corr_re;
-      end
-      if (corr_index == 5'd15) begin
-        diag_s <= corr_re;
-      end
+  // the store is written only by the gather, and read for the rest of the solve
+  pcc_clock_gate u_store_gate (
+    .clk     (root_clk),
+    .en      (unit_en & corr_wr),
+    .test_en (scan_en),
+    .gclk    (store_clk)
+  );
+
+  always_ff @(posedge store_clk) begin
+    if (write_p) begin
+      p_mant_re[write_p_addr] <= write_mant_re;
+      p_mant_im[write_p_addr] <= write_mant_im;
+      p_exp_re[write_p_addr] <= write_exp_re[3:0];
+      p_exp_im[write_p_addr] <= write_exp_im[3:0];
+    end
+    if (write_r) begin
+      r_mant_re[write_r_addr] <= write_mant_re[21:0];
+      r_mant_im[write_r_addr] <= write_mant_im[21:0];
+      r_exp_re[write_r_addr] <= write_exp_re;
+      r_exp_im[write_r_addr] <= write_exp_im;
+    end
+    if (corr_index == 5'd5) begin
+      diag_x <= corr_re;
+    end
+    if (corr_index == 5'd15) begin
+      diag_s <= corr_re;
     end
   end
 
@@ -470,21 +487,29 @@ module pcc_solver (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (recip_done) begin
-      if (recip_for_s) begin
-        q_s <= recip_quotient;
-        z_s <= recip_shift;
-      end else begin
-        q_x <= recip_quotient;
-        z_x <= recip_shift;
-      end
+  pcc_clock_gate u_quotient_gate (
+    .clk     (root_clk),
+    .en      (unit_en & recip_done),
+    .test_en (scan_en),
+    .gclk    (quotient_clk)
+  );
+
+  always_ff @(posedge quotient_clk) begin
+    if (recip_for_s) begin
+      q_s <= recip_quotient;
+      z_s <= recip_shift;
+    end else begin
+      q_x <= recip_quotient;
+      z_x <= recip_shift;
     end
   end
 
   pcc_recip u_recip (
     .clk      (clk),
     .rst_n    (rst_n),
+    .root_clk (root_clk),
+    .unit_en  (unit_en),
+    .scan_en  (scan_en),
     .start    (recip_start || (recip_done && recip_s_pending)),
     .value    (recip_done ? diag_s_scaled : recip_value),
     .done     (recip_done),
@@ -563,11 +588,16 @@ module pcc_solver (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (s1_kind == SLOT_P) begin
-      p_hold_re <= scaled_re;
-      p_hold_im <= scaled_im;
-    end
+  pcc_clock_gate u_p_hold_gate (
+    .clk     (root_clk),
+    .en      (unit_en & (s1_kind == SLOT_P)),
+    .test_en (scan_en),
+    .gclk    (p_hold_clk)
+  );
+
+  always_ff @(posedge p_hold_clk) begin
+    p_hold_re <= scaled_re;
+    p_hold_im <= scaled_im;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -674,20 +704,47 @@ module pcc_solver (
     end
   end
 
-  always_ff @(posedge clk) begin
+  pcc_clock_gate u_acc_gate (
+    .clk     (root_clk),
+    .en      (unit_en & ((s4_kind == SLOT_P) | (s4_kind == SLOT_TERM))),
+    .test_en (scan_en),
+    .gclk    (acc_clk)
+  );
+
+  always_ff @(posedge acc_clk) begin
     if (s4_kind == SLOT_P) begin
-      acc_hold_re <= acc_re;
-      acc_hold_im <= acc_im;
       acc_re <= 42'(p_hold_re) <<< 10;
       acc_im <= 42'(p_hold_im) <<< 10;
-    end else if (s4_kind == SLOT_TERM) begin
+    end else begin
       acc_re <= {acc_re[41:38] ^ acc_flip_re, acc_low_re[37:0]};
       acc_im <= {acc_im[41:38] ^ acc_flip_im, acc_low_im[37:0]};
     end
   end
 
-  // taps
-  always_ff @(posedge clk or negedge rst_n) begin
+  pcc_clock_gate u_acc_hold_gate (
+    .clk     (root_clk),
+    .en      (unit_en & (s4_kind == SLOT_P)),
+    .test_en (scan_en),
+    .gclk    (acc_hold_clk)
+  );
+
+  always_ff @(posedge acc_hold_clk) begin
+    acc_hold_re <= acc_re;
+    acc_hold_im <= acc_im;
+  end
+
+  // taps; the gate opens in reset, so that the asynchronous reset also acts at an edge
+  assign tap_write = (state == SCALE && !active_x && !active_s) || state == INIT || s3_kind == SLOT_Q_RE ||
+                     s3_kind == SLOT_Q_IM;
+
+  pcc_clock_gate u_taps_gate (
+    .clk     (root_clk),
+    .en      (unit_en & (tap_write | ~rst_n)),
+    .test_en (scan_en),
+    .gclk    (taps_clk)
+  );
+
+  always_ff @(posedge taps_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 0; i < 10; i++) begin
         h_re[i] <= 16'sd0;
@@ -708,7 +765,7 @@ module pcc_solver (
       end
     end else if (s3_kind == SLOT_Q_RE) begin
       h_re[s3_target] <= tap_new;
-    end else if (s3_kind == SLOT_Q_IM) begin
+    end else begin
       h_im[s3_target] <= tap_new;
     end
   end

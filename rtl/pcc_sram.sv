@@ -1,12 +1,14 @@
 module pcc_sram (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        men,
   input  logic        wen,
   input  logic        ren,
   input  logic [9:0]  addr,
   input  logic [31:0] din,
   output logic [31:0] dout,
+  input  logic        bist_active,
   input  logic [15:0] bist_cmd,
   input  logic        bist_inject,
   output logic        bist_fail
@@ -19,6 +21,8 @@ module pcc_sram (
   logic        bist_ren;
   logic [9:0]  bist_addr;
   logic [31:0] bist_din;
+  logic        read_issued;
+  logic        read_clk;
 
   RM_IHPSG13_1P_1024x32_c2_bm_bist u_macro (
     .A_CLK       (clk),
@@ -40,8 +44,27 @@ module pcc_sram (
     .A_BIST_BM   ({32{1'b1}})
   );
 
-  // read register, straight from the macro pins
+  // a read sampled at this edge, on the port that the macro selects
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_issued <= 1'b0;
+    end else if (bist_en) begin
+      read_issued <= bist_men & bist_ren;
+    end else begin
+      read_issued <= men & ren;
+    end
+  end
+
+  // A_DOUT holds the last word read, so the read register loads only in the cycle after a read
+  pcc_clock_gate u_read_gate (
+    .clk     (clk),
+    .en      (read_issued | ~rst_n),
+    .test_en (scan_en),
+    .gclk    (read_clk)
+  );
+
+  // read register, straight from the macro pins
+  always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       dout <= '0;
     end else begin
@@ -52,6 +75,8 @@ module pcc_sram (
   pcc_bist_collar u_collar (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .active          (bist_active),
     .bist_cmd        (bist_cmd),
     .bist_inject     (bist_inject),
     .read_data       (dout),

@@ -89,70 +89,89 @@ module pcc_top #(
   logic             bist_en;
   logic [LANES-1:0] lane_en;
   logic             in_reset;
+  logic             stream_open;
+  logic             frame_open;
+  logic             sequencer_open;
+  logic             datapath_open;
+  logic             solver_open;
+  logic             residual_open;
+  logic             regs_open;
+  logic             bist_open;
+  logic [LANES-1:0] lane_open;
 
   // gated clocks also run while the core is in reset, so that every unit takes its reset at an edge
   assign in_reset = ~core_rst_n;
+  assign stream_open = stream_en | in_reset;
+  assign frame_open = frame_en | in_reset;
+  assign sequencer_open = sequencer_en | in_reset;
+  assign datapath_open = datapath_en | in_reset;
+  assign solver_open = solver_en | in_reset;
+  assign residual_open = residual_en | in_reset;
+  assign regs_open = regs_en | in_reset;
+  assign bist_open = bist_en | in_reset;
 
   pcc_clock_gate u_stream_gate (
     .clk     (clk),
-    .en      (stream_en | in_reset),
+    .en      (stream_open),
     .test_en (scan_en),
     .gclk    (stream_clk)
   );
 
   pcc_clock_gate u_frame_gate (
     .clk     (clk),
-    .en      (frame_en | in_reset),
+    .en      (frame_open),
     .test_en (scan_en),
     .gclk    (frame_clk)
   );
 
   pcc_clock_gate u_sequencer_gate (
     .clk     (clk),
-    .en      (sequencer_en | in_reset),
+    .en      (sequencer_open),
     .test_en (scan_en),
     .gclk    (sequencer_clk)
   );
 
   pcc_clock_gate u_datapath_gate (
     .clk     (clk),
-    .en      (datapath_en | in_reset),
+    .en      (datapath_open),
     .test_en (scan_en),
     .gclk    (datapath_clk)
   );
 
   pcc_clock_gate u_solver_gate (
     .clk     (clk),
-    .en      (solver_en | in_reset),
+    .en      (solver_open),
     .test_en (scan_en),
     .gclk    (solver_clk)
   );
 
   pcc_clock_gate u_residual_gate (
     .clk     (clk),
-    .en      (residual_en | in_reset),
+    .en      (residual_open),
     .test_en (scan_en),
     .gclk    (residual_clk)
   );
 
   pcc_clock_gate u_regs_gate (
     .clk     (clk),
-    .en      (regs_en | in_reset),
+    .en      (regs_open),
     .test_en (scan_en),
     .gclk    (regs_clk)
   );
 
   pcc_clock_gate u_bist_gate (
     .clk     (clk),
-    .en      (bist_en | in_reset),
+    .en      (bist_open),
     .test_en (scan_en),
     .gclk    (bist_clk)
   );
 
   for (genvar i = 0; i < LANES; i++) begin : g_lane_gate
+    assign lane_open[i] = lane_en[i] | in_reset;
+
     pcc_clock_gate u_lane_gate (
       .clk     (clk),
-      .en      (lane_en[i] | in_reset),
+      .en      (lane_open[i]),
       .test_en (scan_en),
       .gclk    (lane_clk[i])
     );
@@ -176,6 +195,9 @@ module pcc_top #(
   ) u_comp_in (
     .clk      (stream_clk),
     .rst_n    (core_rst_n),
+    .root_clk (clk),
+    .unit_en  (stream_open),
+    .scan_en  (scan_en),
     .s_tvalid (comp_tvalid),
     .s_tready (comp_tready),
     .s_tdata  ({comp_tlast, comp_tuser, comp_tdata}),
@@ -189,6 +211,9 @@ module pcc_top #(
   ) u_loc_in (
     .clk      (stream_clk),
     .rst_n    (core_rst_n),
+    .root_clk (clk),
+    .unit_en  (stream_open),
+    .scan_en  (scan_en),
     .s_tvalid (loc_tvalid),
     .s_tready (loc_tready),
     .s_tdata  ({loc_tlast, loc_tuser, loc_tdata}),
@@ -202,6 +227,9 @@ module pcc_top #(
   ) u_soft_in (
     .clk      (stream_clk),
     .rst_n    (core_rst_n),
+    .root_clk (clk),
+    .unit_en  (stream_open),
+    .scan_en  (scan_en),
     .s_tvalid (soft_tvalid),
     .s_tready (soft_tready),
     .s_tdata  ({soft_tlast, soft_tuser, soft_tdata}),
@@ -252,6 +280,7 @@ module pcc_top #(
     .prst_n      (apb_rst_n),
     .rst_n       (rst_n),
     .test_mode   (test_mode),
+    .scan_en     (scan_en),
     .clk         (clk),
     .clk_rst_n   (core_rst_n),
     .apb_paddr   (apb_paddr),
@@ -275,6 +304,9 @@ module pcc_top #(
   pcc_regs u_regs (
     .clk               (regs_clk),
     .rst_n             (core_rst_n),
+    .root_clk          (clk),
+    .unit_en           (regs_open),
+    .scan_en           (scan_en),
     .reg_req           (reg_req),
     .reg_write         (reg_write),
     .reg_addr          (reg_addr),
@@ -343,12 +375,14 @@ module pcc_top #(
     pcc_sram u_sram (
       .clk         (clk),
       .rst_n       (core_rst_n),
+      .scan_en     (scan_en),
       .men         (sram_men[m]),
       .wen         (sram_wen[m]),
       .ren         (sram_ren[m]),
       .addr        (sram_addr[m]),
       .din         (sram_din[m]),
       .dout        (sram_dout[m]),
+      .bist_active (bist_busy),
       .bist_cmd    (bist_cmd),
       .bist_inject (bist_macro_inject[m]),
       .bist_fail   (sram_fail[m])
@@ -380,9 +414,14 @@ module pcc_top #(
 
   assign frame_en = frame_wake | comp_valid | loc_valid | soft_valid | bist_start;
 
-  pcc_frame_ctrl u_frame (
+  pcc_frame_ctrl #(
+    .LANES (LANES)
+  ) u_frame (
     .clk               (frame_clk),
     .rst_n             (core_rst_n),
+    .root_clk          (clk),
+    .unit_en           (frame_open),
+    .scan_en           (scan_en),
     .comp_valid        (comp_valid),
     .comp_ready        (comp_ready),
     .comp_data         (comp_word[31:0]),
@@ -406,6 +445,7 @@ module pcc_top #(
     .step_valid        (step_valid),
     .step_t            (step_t),
     .step_kind         (step_kind),
+    .step_sweep        (step_sweep),
     .comp_rd_valid     (comp_rd_valid),
     .comp_rd_index     (comp_rd_index),
     .loc_out_valid     (loc_out_valid),
@@ -469,6 +509,9 @@ module pcc_top #(
   ) u_sequencer (
     .clk               (sequencer_clk),
     .rst_n             (core_rst_n),
+    .root_clk          (clk),
+    .unit_en           (sequencer_open),
+    .scan_en           (scan_en),
     .pass_start        (pass_start),
     .pass_start_number (pass_start_number),
     .pass_done         (pass_done),
@@ -512,14 +555,20 @@ module pcc_top #(
   logic                    y_valid;
   logic signed [21:0]      y_re;
   logic signed [21:0]      y_im;
+  logic                    x_use;
+  logic                    s_use;
 
   assign datapath_en = sequencer_busy;
 
   pcc_rotator u_rotator (
     .clk       (datapath_clk),
     .rst_n     (core_rst_n),
+    .root_clk  (clk),
+    .unit_en   (datapath_open),
+    .scan_en   (scan_en),
     .freq      (freq),
     .in_valid  (loc_out_valid),
+    .in_use    (x_use),
     .in_first  (loc_out_first),
     .in_sample (loc_out_sample),
     .out_re    (x_re),
@@ -529,7 +578,11 @@ module pcc_top #(
   pcc_interp u_interp (
     .clk       (datapath_clk),
     .rst_n     (core_rst_n),
+    .root_clk  (clk),
+    .unit_en   (datapath_open),
+    .scan_en   (scan_en),
     .in_valid  (soft_out_valid),
+    .in_use    (s_use),
     .in_clear  (soft_out_clear),
     .in_shift  (soft_out_shift),
     .in_odd    (soft_out_odd),
@@ -544,6 +597,9 @@ module pcc_top #(
   ) u_hub (
     .clk         (datapath_clk),
     .rst_n       (core_rst_n),
+    .root_clk    (clk),
+    .unit_en     (datapath_open),
+    .scan_en     (scan_en),
     .step_valid  (step_valid),
     .step_t      (step_t),
     .step_kind   (step_kind),
@@ -565,6 +621,8 @@ module pcc_top #(
     .prod_re     (prod_re),
     .prod_im     (prod_im),
     .gather_load (gather_load),
+    .x_use       (x_use),
+    .s_use       (s_use),
     .y_valid     (y_valid),
     .y_re        (y_re),
     .y_im        (y_im)
@@ -598,6 +656,9 @@ module pcc_top #(
     pcc_lane u_lane (
       .clk           (lane_clk[i]),
       .rst_n         (core_rst_n),
+      .root_clk      (clk),
+      .unit_en       (lane_open[i]),
+      .scan_en       (scan_en),
       .in_valid      (lane_valid[i]),
       .in_first      (lane_first[i]),
       .in_conj       (lane_conj[i]),
@@ -625,6 +686,9 @@ module pcc_top #(
   pcc_solver u_solver (
     .clk        (solver_clk),
     .rst_n      (core_rst_n),
+    .root_clk   (clk),
+    .unit_en    (solver_open),
+    .scan_en    (scan_en),
     .corr_wr    (corr_wr),
     .corr_index (corr_index),
     .corr_re    (corr_re),
@@ -648,6 +712,9 @@ module pcc_top #(
   pcc_residual u_residual (
     .clk         (residual_clk),
     .rst_n       (core_rst_n),
+    .root_clk    (clk),
+    .unit_en     (residual_open),
+    .scan_en     (scan_en),
     .res_shift   (res_shift),
     .pass_number (pass_number),
     .work_tag    (work_tag),
