@@ -1,13 +1,12 @@
 include tools/tools.mk
 include flow/settings.mk
+include flow/borders.mk
 
-# release 1.1 is a metal-only change on the routed database of release 1.0;
-# its placement and scan chains are those of that base
-FINAL_STAGE := 7_1_eco
+FINAL_STAGE := 6_1_fill
 FINAL_DB = $(RESULTS)/$(FINAL_STAGE).odb
 
 include flow/backend.mk
-include eco/eco.mk
+include flow/releases.mk
 
 SHELL := /bin/bash
 OPENROAD ?= openroad
@@ -28,11 +27,11 @@ define layout_stage
 endef
 
 .PHONY: synth floorplan place ci-flow ci-flow-bad flow-checks cells report-regions check-floorplan check-floorplan-bad image timing versions \
-	ci ci-function ci-early equiv equiv-final equiv-bad scan-sim scan-sim-bad xsim xsim-bad handoff signoff bist-ir
+	ci ci-function ci-early equiv equiv-bad scan-sim scan-sim-bad xsim xsim-bad handoff signoff bist-ir
 
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(RTL_FILES) tools/synth.tcl $(wildcard constraints/*.sdc)
+$(SYNTH_NETLIST): $(RTL_FILES) tools/synth.tcl $(wildcard constraints/*.sdc) $(SYNTH_BORDERS_USED)
 	@mkdir -p $(LOGS) $(REPORTS)
 	@rm -rf $(SYNTH_STAGES)
 	@start=$$(date +%s); \
@@ -46,7 +45,7 @@ cells: $(SYNTH_NETLIST)
 
 floorplan: $(RESULTS)/2_3_pdn.odb
 
-$(RESULTS)/2_1_floorplan.odb: $(SYNTH_NETLIST) flow/floorplan.tcl flow/regions.tcl flow/settings.mk
+$(RESULTS)/2_1_floorplan.odb: $(SYNTH_NETLIST) flow/floorplan.tcl flow/regions.tcl flow/settings.mk $(FROZEN_PINS)
 	$(call layout_stage,$<,$@,floorplan)
 
 $(RESULTS)/2_2_scan_swap.odb: $(RESULTS)/2_1_floorplan.odb flow/scan_swap.tcl
@@ -58,7 +57,7 @@ $(RESULTS)/2_3_pdn.odb: $(RESULTS)/2_2_scan_swap.odb flow/pdn.tcl
 $(RESULTS)/3_1_global_place.odb: $(RESULTS)/2_3_pdn.odb flow/global_place.tcl flow/regions.tcl
 	$(call layout_stage,$<,$@,global_place)
 
-$(RESULTS)/3_2_scan_stitch.odb: $(RESULTS)/3_1_global_place.odb flow/scan_stitch.tcl
+$(RESULTS)/3_2_scan_stitch.odb: $(RESULTS)/3_1_global_place.odb flow/scan_stitch.tcl flow/spare_flops.tcl flow/spare_places.tcl
 	$(call layout_stage,$<,$@,scan_stitch)
 
 $(RESULTS)/3_3_repair.odb: $(RESULTS)/3_2_scan_stitch.odb flow/repair.tcl
@@ -137,7 +136,7 @@ SIGNOFF_OUT ?= build/signoff
 ci:
 	@status=0; for step in $(CI_STEPS); do \
 	    start=$$(date +%s); \
-	    $(MAKE) --no-print-directory $$step RESULTS=$(CI_RESULTS) || { echo "ci: $$step FAILED"; status=1; }; \
+	    $(MAKE) --no-print-directory $$step RESULTS=$(CI_RESULTS) REPORTS=$(CI_RESULTS)/reports || { echo "ci: $$step FAILED"; status=1; }; \
 	    echo "ci: $$step $$(( $$(date +%s) - start )) s"; \
 	done; exit $$status
 
@@ -160,13 +159,6 @@ equiv: $(RESULTS)/$(EQUIV_STAGE).odb scripts/write_netlist.tcl
 	    || { tail -n 20 $(EQUIV_DIR)/write_netlist.log; exit 1; }
 	@CLOCK_PORTS="$(CLOCK_PORTS)" HELD_INPUTS="$(SCAN_ENABLE)=0" REMOVED_PORTS=scan_out \
 	    $(EQUIV_CHECK) $(RESULTS) $(EQUIV_DIR)/netlist.v
-
-# the routed and filled netlist against the RTL, multipliers included; the
-# stages of the base's synthesis guide the search, since the final netlist is
-# the base's, changed in metal
-equiv-final: $(FINAL_DB)
-	@$(MAKE) --no-print-directory equiv EQUIV_STAGE=$(FINAL_STAGE) EQUIV_DIR=$(RESULTS)/equiv_final \
-	    SYNTH_STAGES=$(BASE_RESULTS)/synth_stages
 
 # the check must find the difference, not merely give no answer
 equiv-bad: $(RESULTS)/3_2_scan_stitch.odb
@@ -228,8 +220,7 @@ xsim-bad: $(RESULTS)/sim/unreset_control.v
 # hand-off views and the whole sign-off, with the project's own checks on the final layout
 handoff: final views read-views route-abstract bist-sim bist-sim-timed
 
-SIGNOFF_OWN := check-floorplan check-spares check-density clock-report scan-sim xsim equiv-final prove-mutants bist-ir \
-	mask-list eco-timing
+SIGNOFF_OWN := check-floorplan check-spares check-density clock-report scan-sim xsim prove-mutants bist-ir
 
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
@@ -243,8 +234,7 @@ signoff: synth handoff
 	@status=0; \
 	signoff run signoff/pcc.toml -j $(CI_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/pcc || status=1; \
 	for step in $(SIGNOFF_OWN); do \
-	    $(MAKE) --no-print-directory $$step SIM_DB=$(FINAL_DB) SPARES_DB=$(FINAL_STAGE).odb \
-	        CLOCK_STAGE=$(FINAL_STAGE) PLACED_DEF=$(BASE_RESULTS)/placed.def SCAN_REPORT=$(BASE_RESULTS)/reports/scan_chains.txt \
+	    $(MAKE) --no-print-directory $$step SIM_DB=$(FINAL_DB) SPARES_DB=$(FINAL_STAGE).odb CLOCK_STAGE=$(FINAL_STAGE) \
 	        || { echo "signoff: $$step FAILED"; status=1; }; \
 	done; exit $$status
 

@@ -1,16 +1,21 @@
 SPARES_DB ?= 3_5_spares.odb
+CLOCK_REFERENCES = $(REPORTS)/release_1_0
 
-.PHONY: spares cts global-route route final views check-spares check-spares-bad clock-report route-image layout-picture
+.PHONY: spares cts global-route route final views check-spares check-spares-bad clock-report clock-report-bad route-image layout-picture
 
 spares: $(RESULTS)/3_5_spares.odb check-spares
 
-$(RESULTS)/3_5_spares.odb: $(RESULTS)/3_4_detail_place.odb flow/spares.tcl flow/regions.tcl
+$(RESULTS)/3_5_spares.odb: $(RESULTS)/3_4_detail_place.odb flow/spares.tcl flow/regions.tcl flow/spare_places.tcl
 	$(call layout_stage,$<,$@,spares)
 
 # the spine, the trees below its taps and the macro branches, then repair with the tree built
 cts: $(RESULTS)/4_2_cts_repair.odb clock-report
 
-$(RESULTS)/4_1_cts.odb: $(RESULTS)/3_5_spares.odb flow/cts.tcl flow/clock_arrivals.tcl
+# the tree is held to release 1.0's insertion at the slow corner, as the clock
+# report measures it on that release's database after the same stage
+export CTS_REFERENCE = $(CLOCK_REFERENCES)/clocks_4_2_cts_repair_slow.txt
+
+$(RESULTS)/4_1_cts.odb: $(RESULTS)/3_5_spares.odb flow/cts.tcl flow/clock_arrivals.tcl $(CTS_REFERENCE)
 	$(call layout_stage,$<,$@,cts)
 
 $(RESULTS)/4_2_cts_repair.odb: $(RESULTS)/4_1_cts.odb flow/cts_repair.tcl flow/open_corners.tcl
@@ -66,24 +71,57 @@ check-spares: $(RESULTS)/$(SPARES_DB)
 	    $(PNR) scripts/check_spares.tcl > $(LOGS)/check_spares.log 2>&1; \
 	    status=$$?; grep "^check\|^spares" $(LOGS)/check_spares.log; exit $$status
 
-# the check must fail on the spares kept as a bad case
-check-spares-bad: $(RESULTS)/3_5_spares.odb
-	@DESIGN_DB=$(RESULTS)/3_5_spares.odb DESIGN_EDIT=tests/cases/spares_bad.tcl \
-	    $(PNR) scripts/check_spares.tcl > $(LOGS)/check_spares_bad.log 2>&1; \
-	    status=$$?; grep "^check" $(LOGS)/check_spares_bad.log; \
-	    if [ $$status -eq 0 ]; then echo "check-spares-bad: the check passed a bad placement"; exit 1; fi; \
-	    grep -q "^check spares: [0-9]* failures" $(LOGS)/check_spares_bad.log \
-	        || { echo "check-spares-bad: the check stopped before its verdict"; exit 1; }; \
-	    echo "check-spares-bad: the check failed, as it must"
+# the check must fail on each spare edit kept as a bad case, on the item it breaks
+SPARES_BAD_CASES := spares_bad:reach spares_no_flops:flops
 
-# skew, insertion and the macros' lead, a corner at a time
+check-spares-bad: $(RESULTS)/3_5_spares.odb
+	@for case in $(SPARES_BAD_CASES); do \
+	    name=$${case%:*}; item=$${case#*:}; log=$(LOGS)/check_$$name.log; \
+	    DESIGN_DB=$(RESULTS)/3_5_spares.odb DESIGN_EDIT=tests/cases/$$name.tcl \
+	        $(PNR) scripts/check_spares.tcl > $$log 2>&1; \
+	    status=$$?; grep "^check" $$log; \
+	    if [ $$status -eq 0 ]; then echo "check-spares-bad: the check passed $$name"; exit 1; fi; \
+	    grep -q "^check spares: [0-9]* failures" $$log \
+	        || { echo "check-spares-bad: the check stopped before its verdict on $$name"; exit 1; }; \
+	    grep -q "^check $$item: FAIL" $$log \
+	        || { echo "check-spares-bad: $$name did not fail on $$item"; exit 1; }; \
+	done; \
+	echo "check-spares-bad: the check failed on every bad case, as it must"
+
+# insertion from an ideal edge, the tree's power and the macros' lead, a
+# corner a session; the means are held to those of release 1.0, reported by
+# the same script on that release's own database after the same stage
 CLOCK_STAGE ?= 4_2_cts_repair
-clock-report: $(RESULTS)/$(CLOCK_STAGE).odb flow/clock_report.tcl
-	@for corner in $(CORNERS); do \
-	    CORNER=$$corner STAGE_IN=$< $(PNR) flow/clock_report.tcl > $(LOGS)/clock_report_$$corner.log 2>&1 \
-	        || { tail -n 30 $(LOGS)/clock_report_$$corner.log; exit 1; }; \
-	done
-	@cat $(foreach corner,$(CORNERS),$(REPORTS)/clocks_$(CLOCK_STAGE)_$(corner).txt) | grep "^clock"
+CLOCK_REFERENCE = $(CLOCK_REFERENCES)/clocks_$(CLOCK_STAGE)
+CLOCK_RUN = CLOCK_NAMES="$(CTS_CLOCK) $(CTS_BUS_CLOCK)" CLOCK_REFERENCE_NAME="release 1.0" $(PNR) flow/clock_report.tcl
+
+define clock_reference
+$(CLOCK_REFERENCES)/clocks_$(1)_%.txt: $(BASE_RESULTS)/$(1).odb flow/clock_report.tcl flow/clock_arrivals.tcl
+	@mkdir -p $$(@D) $(LOGS)
+	@CORNER=$$* STAGE_IN=$$< CLOCK_REPORT=$$@.part CLOCK_REFERENCE= $$(CLOCK_RUN) \
+	    > $(LOGS)/clock_report_release_1_0_$(1)_$$*.log 2>&1 || { tail -n 30 $(LOGS)/clock_report_release_1_0_$(1)_$$*.log; exit 1; }
+	@mv $$@.part $$@
+endef
+$(foreach stage,4_2_cts_repair 6_1_fill,$(eval $(call clock_reference,$(stage))))
+
+clock-report: $(RESULTS)/$(CLOCK_STAGE).odb flow/clock_report.tcl flow/clock_arrivals.tcl $(foreach corner,$(CORNERS),$(CLOCK_REFERENCE)_$(corner).txt)
+	@status=0; for corner in $(CORNERS); do \
+	    report=$(REPORTS)/clocks_$(CLOCK_STAGE)_$$corner.txt; rm -f $$report; \
+	    CORNER=$$corner STAGE_IN=$< CLOCK_REPORT=$$report CLOCK_REFERENCE=$(CLOCK_REFERENCE)_$$corner.txt $(CLOCK_RUN) \
+	        > $(LOGS)/clock_report_$$corner.log 2>&1 || status=1; \
+	    grep -h "^clock \|^check" $(CLOCK_REFERENCE)_$$corner.txt $$report \
+	        || { tail -n 30 $(LOGS)/clock_report_$$corner.log; status=1; }; \
+	done; exit $$status
+
+# the report must fail on a clock made late by buffers behind its port
+clock-report-bad: $(RESULTS)/$(CLOCK_STAGE).odb $(CLOCK_REFERENCE)_slow.txt tests/cases/clock_late.tcl
+	@CORNER=slow STAGE_IN=$< CLOCK_REPORT=$(LOGS)/clock_report_bad.txt CLOCK_REFERENCE=$(CLOCK_REFERENCE)_slow.txt \
+	    CLOCK_EDIT=tests/cases/clock_late.tcl $(CLOCK_RUN) > $(LOGS)/clock_report_bad.log 2>&1; \
+	    status=$$?; grep "^check" $(LOGS)/clock_report_bad.log; \
+	    if [ $$status -eq 0 ]; then echo "clock-report-bad: the report passed a late clock"; exit 1; fi; \
+	    grep -q "^check clock: FAIL mean $(CTS_CLOCK) slow" $(LOGS)/clock_report_bad.log \
+	        || { echo "clock-report-bad: the report did not fail on the mean of $(CTS_CLOCK)"; exit 1; }; \
+	    echo "clock-report-bad: the report failed, as it must"
 
 # the routed layout, and the wire demand of the global route's placement, of
 # the layout that the flow builds from the present sources

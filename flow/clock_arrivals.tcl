@@ -5,6 +5,25 @@ proc late_arrival {pin} {
     return [expr {$value eq "" ? "" : double($value)}]
 }
 
+# midway between early and late, as the port budgets count
+proc mid_arrival {pin} {
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    return [expr {$early eq "" || $late eq "" ? "" : (double($early) + double($late)) / 2}]
+}
+
+proc mean_mid_arrival {pins} {
+    set sum 0.0
+    set count 0
+    foreach pin $pins {
+        set value [mid_arrival $pin]
+        if {$value eq ""} continue
+        set sum [expr {$sum + $value}]
+        incr count
+    }
+    return [expr {$count ? $sum / $count : ""}]
+}
+
 proc mean_arrival {pins} {
     set sum 0.0
     set count 0
@@ -15,6 +34,17 @@ proc mean_arrival {pins} {
         incr count
     }
     return [expr {$count ? $sum / $count : ""}]
+}
+
+proc earliest_arrival {pins} {
+    set found {}
+    foreach pin $pins {
+        set value [late_arrival $pin]
+        if {$value ne ""} {
+            lappend found $value
+        }
+    }
+    return [expr {[llength $found] ? [tcl::mathfunc::min {*}$found] : ""}]
 }
 
 proc register_clock_pins {pins} {

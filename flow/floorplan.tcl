@@ -166,10 +166,68 @@ proc um {value} {
 lassign [dict get $regions north_gap] gap_x1 gap_y1 gap_x2 gap_y2
 lassign [dict get $regions south_centre] centre_x1 centre_y1 centre_x2 centre_y2
 lassign [dict get $regions channel_west] west_x1 channel_y1 west_x2 channel_y2
-set_io_pin_constraint -pin_names [port_names $block $::env(NORTH_PINS)] -region top:[um $gap_x1]-[um $gap_x2]
-set_io_pin_constraint -pin_names [port_names $block $::env(SOUTH_PINS)] -region bottom:[um $centre_x1]-[um $centre_x2]
-set_io_pin_constraint -pin_names [port_names $block $::env(WEST_PINS)] -region left:[um $channel_y1]-[um $channel_y2]
-place_pins -hor_layers $::env(PIN_LAYER_H) -ver_layers $::env(PIN_LAYER_V)
+
+# the pins frozen with the outline are taken from the floorplan DEF of the
+# release that froze them, because place_pins orders pins by the netlist and
+# so moves them whenever the sources change
+proc frozen_pins {file} {
+    set pins [dict create]
+    set scale 0
+    set inside 0
+    set channel [open $file]
+    while {[gets $channel line] >= 0} {
+        set line [string trim $line]
+        if {[regexp {^UNITS DISTANCE MICRONS ([0-9]+)} $line - scale]} continue
+        if {[regexp {^PINS [0-9]+} $line]} {
+            set inside 1
+            continue
+        }
+        if {!$inside} continue
+        if {[string match "END PINS*" $line]} break
+        if {[regexp {^- (\S+)} $line - name]} {
+            set pin [dict create]
+        } elseif {[regexp {^\+ LAYER (\S+) \( (-?[0-9]+) (-?[0-9]+) \) \( (-?[0-9]+) (-?[0-9]+) \)} $line - layer x1 y1 x2 y2]} {
+            dict set pin layer $layer
+            dict set pin box [list $x1 $y1 $x2 $y2]
+        } elseif {[regexp {^\+ (PLACED|FIXED) \( (-?[0-9]+) (-?[0-9]+) \) (\S+)} $line - - x y orientation]} {
+            if {$orientation ne "N" || ![dict exists $pin box]} {
+                error "floorplan: pin $name in $file is not a plain shape in N"
+            }
+            lassign [dict get $pin box] x1 y1 x2 y2
+            dict set pins [string map {\\ ""} $name] [list [dict get $pin layer] \
+                [expr {($x + ($x1 + $x2) / 2.0) / $scale}] [expr {($y + ($y1 + $y2) / 2.0) / $scale}] \
+                [expr {double($x2 - $x1) / $scale}] [expr {double($y2 - $y1) / $scale}]]
+        }
+    }
+    close $channel
+    if {!$scale || ![dict size $pins]} {
+        error "floorplan: no pins read from $file"
+    }
+    return $pins
+}
+
+if {$::env(FROZEN_PINS) ne ""} {
+    set pins [frozen_pins $::env(FROZEN_PINS)]
+    set ports [lmap bterm [$block getBTerms] {$bterm getName}]
+    foreach name $ports {
+        if {![dict exists $pins $name]} {
+            error "floorplan: port $name has no pin in $::env(FROZEN_PINS)"
+        }
+        lassign [dict get $pins $name] layer x y width height
+        place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height] -placed_status
+    }
+    foreach name [dict keys $pins] {
+        if {$name ni $ports} {
+            error "floorplan: $::env(FROZEN_PINS) has a pin $name that is no port"
+        }
+    }
+    puts "floorplan: [llength $ports] pins placed as in $::env(FROZEN_PINS)"
+} else {
+    set_io_pin_constraint -pin_names [port_names $block $::env(NORTH_PINS)] -region top:[um $gap_x1]-[um $gap_x2]
+    set_io_pin_constraint -pin_names [port_names $block $::env(SOUTH_PINS)] -region bottom:[um $centre_x1]-[um $centre_x2]
+    set_io_pin_constraint -pin_names [port_names $block $::env(WEST_PINS)] -region left:[um $channel_y1]-[um $channel_y2]
+    place_pins -hor_layers $::env(PIN_LAYER_H) -ver_layers $::env(PIN_LAYER_V)
+}
 
 write_db $::env(STAGE_OUT)
 write_def [file rootname $::env(STAGE_OUT)].def

@@ -15,6 +15,24 @@ foreach entry $::env(REGION_BUDGETS) {
     puts "global_place: $name [format {%.1f %.1f %.1f %.1f} {*}$box] at most [expr {round(100 * $budget)}]%"
 }
 
+# the registers of the bus clock stand at the west end of the channel, beside
+# their port, so that its tree stays as short as release 1.0's
+lassign [dict get $regions channel_west] west_x1 west_y1 west_x2 west_y2
+set west_x2 [expr {$west_x1 + round($::env(BUS_CLOCK_REACH) * $unit)}]
+set west_region [odb::dbRegion_create $block bus_clock]
+$west_region setRegionType INCLUSIVE
+odb::dbBox_create $west_region $west_x1 $west_y1 $west_x2 $west_y2
+set west_group [odb::dbGroup_create $west_region bus_clock]
+set west_count 0
+foreach iterm [[[$block findBTerm $::env(CTS_BUS_CLOCK)] getNet] getITerms] {
+    $west_group addInst [$iterm getInst]
+    incr west_count
+}
+if {!$west_count} {
+    error "global_place: $::env(CTS_BUS_CLOCK) clocks no register"
+}
+puts "global_place: $west_count registers of $::env(CTS_BUS_CLOCK) within $::env(BUS_CLOCK_REACH) um of the west edge"
+
 # read registers stand at their macro's pin edge, just past the halo, held
 # there while the rest is placed
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]

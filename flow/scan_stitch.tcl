@@ -1,4 +1,5 @@
 source flow/open_stage.tcl
+source flow/spare_flops.tcl
 
 set block [ord::get_db_block]
 set db [ord::get_db]

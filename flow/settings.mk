@@ -19,11 +19,19 @@ export RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_pa
 export RC_FILE = $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 export SIGNOFF_SDC_DIR = /opt/signoff
 
+# release 1.0, rebuilt from its commit
+RELEASE_1_0 := ab19b3d
+BASE_DIR ?= $(RESULTS)/release_1_0
+BASE_RESULTS ?= $(BASE_DIR)/build/pcc
+BASE_FLOORPLAN = $(BASE_RESULTS)/2_1_floorplan.def
+
 # synthesis
 export SYNTH_SDC = constraints/func.sdc
 export SYNTH_NETLIST = $(RESULTS)/synth.v
 export SYNTH_STAGES = $(RESULTS)/synth_stages
 export SYNTH_REPORTS = $(REPORTS)
+# border times of an earlier synthesis to keep, such as a release's (flow/borders.mk)
+export SYNTH_BORDERS ?=
 export CLOCK_GATE_CELL = sg13g2_slgcp_1
 export SCAN_CELL = sg13g2_sdfrbp_1
 export DONT_USE_CELLS = sg13g2_dfrbp_2 sg13g2_dfrbpq_2 sg13g2_sdf* sg13g2_dl* sg13g2_lgcp_1 \
@@ -56,6 +64,8 @@ export PIN_LAYER_V = Metal2
 export NORTH_PINS = comp_* loc_*
 export SOUTH_PINS = soft_* res_*
 export WEST_PINS = apb_* clk pclk rst_n presetn test_mode scan_en scan_in* scan_out*
+# pins as release 1.0's floorplan placed them, rebuilt from its commit; empty places them anew
+export FROZEN_PINS = $(BASE_FLOORPLAN)
 
 # power grid
 export RAIL_WIDTH = 0.44
@@ -76,6 +86,8 @@ export MAX_ALLOWED_LAYER = TopMetal1
 export PLACE_DENSITY = 0.60
 export REGION_BUDGETS = channel_west=0.60 channel_centre=0.60 channel_east=0.60 south_centre=0.60 north_gap=0.55
 export PLACE_SEED = 1
+# the registers of the bus clock at the west end of the channel, as the floorplan plans it
+export BUS_CLOCK_REACH = 400
 
 # scan
 export SCAN_CHAINS = 10
@@ -91,6 +103,8 @@ export SYNC_FIRST_STAGES = *.meta *.meta$$*
 export SPARE_GROUP = sg13g2_inv_1:3 sg13g2_inv_4:1 sg13g2_buf_2:2 sg13g2_buf_4:1 sg13g2_nand2_1:3 sg13g2_nand3_1:1 \
 	sg13g2_nor2_1:3 sg13g2_a21oi_1:2 sg13g2_o21ai_1:2 sg13g2_mux2_1:2
 export SPARE_TIE = sg13g2_tielo
+export SPARE_TIE_HIGH = sg13g2_tiehi
+export SPARE_FLOPS = 2
 export SPARE_TIE_FANOUT = 8
 export SPARE_PITCH = 280 240
 export SPARE_REACH = 200
@@ -105,6 +119,7 @@ export CTS_SPINE_LEVELS = 4
 export CTS_MACRO_CELL = sg13g2_buf_8
 export CTS_MACRO_LEVEL = 3
 export CTS_MACRO_LEAD = 0.7
+export CTS_GATE_REACH = 20
 export CTS_LEAF_SIZE = 8
 export CTS_LEAF_CELL = sg13g2_buf_4
 export CTS_TREE_CELL = sg13g2_buf_8
@@ -113,6 +128,7 @@ export CTS_BUFFERS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export CTS_PAD_CELL = sg13g2_buf_4
 export CTS_PAD_DELAY = 0.15
 export CTS_PAD_ROUNDS = 8
+export CTS_ROOT_CELLS = sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2
 
 # repair after the tree, at the slow and fast corners
 export REPAIR_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp sg13g2_fill_* \
@@ -136,3 +152,5 @@ export LAYOUT_TECH = $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt
 
 # clock reports and hand-off views, each corner in a session of its own
 export CORNERS = slow typ fast
+# release 2.0 replaces release 1.0, so its mean insertion may move this far
+export CLOCK_MEAN_BOUND = 0.07

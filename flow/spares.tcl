@@ -1,10 +1,10 @@
 source flow/open_stage.tcl
 source flow/regions.tcl
+source flow/spare_places.tcl
 
 set block [ord::get_db_block]
 set db [ord::get_db]
 set unit [$block getDefUnits]
-set core [$block getCoreArea]
 
 # group contents: gates by count, then tie cells at a fanout of at most eight
 set gates {}
@@ -24,49 +24,7 @@ set tie_pin [lindex [lmap mterm [$tie_master getMTerms] {
     $mterm getName
 }] 0]
 
-# the nearest point of a row to x y
-proc nearest_row_point {block x y} {
-    set best {}
-    set best_distance 1e30
-    foreach row [$block getRows] {
-        set box [$row getBBox]
-        set px [expr {min(max($x, [$box xMin]), [$box xMax])}]
-        set py [expr {min(max($y, [$box yMin]), [$box yMax])}]
-        set distance [expr {hypot($px - $x, $py - $y)}]
-        if {$distance < $best_distance} {
-            set best_distance $distance
-            set best [list $px $py]
-        }
-    }
-    return $best
-}
-
-# group places on a grid over the core, moved onto the rows; points that land
-# within half a pitch of a place already taken are dropped
-lassign $::env(SPARE_PITCH) pitch_x pitch_y
-set columns [expr {int(ceil(double([$core dx]) / ($pitch_x * $unit)))}]
-set lines [expr {int(ceil(double([$core dy]) / ($pitch_y * $unit)))}]
-set step_x [expr {double([$core dx]) / $columns}]
-set step_y [expr {double([$core dy]) / $lines}]
-set merge [expr {min($step_x, $step_y) / 2}]
-set places {}
-for {set line 0} {$line < $lines} {incr line} {
-    for {set column 0} {$column < $columns} {incr column} {
-        set x [expr {[$core xMin] + ($column + 0.5) * $step_x}]
-        set y [expr {[$core yMin] + ($line + 0.5) * $step_y}]
-        lassign [nearest_row_point $block $x $y] x y
-        set taken 0
-        foreach place $places {
-            if {hypot([lindex $place 0] - $x, [lindex $place 1] - $y) < $merge} {
-                set taken 1
-                break
-            }
-        }
-        if {!$taken} {
-            lappend places [list $x $y]
-        }
-    }
-}
+set places [spare_places $block]
 
 # each group in a block of five rows around its place, inputs tied low
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
@@ -119,12 +77,16 @@ detailed_placement
 check_placement -verbose
 
 set cells 0
+set flops 0
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         incr cells
     }
+    if {[string match spare_* [$inst getName]] && [[$inst getMaster] isSequential]} {
+        incr flops
+    }
 }
-puts [format "spares: %d groups, %d spare gates in %d cells (%.2f%%)" $group $spare_cells $cells \
-    [expr {100.0 * $spare_cells / $cells}]]
+puts [format "spares: %d groups, %d spare gates and %d spare flops in %d cells (%.2f%%)" $group $spare_cells $flops $cells \
+    [expr {100.0 * ($spare_cells + $flops) / $cells}]]
 
 source flow/save_stage.tcl

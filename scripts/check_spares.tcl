@@ -9,9 +9,11 @@ if {[info exists ::env(DESIGN_EDIT)] && $::env(DESIGN_EDIT) ne ""} {
 set block [ord::get_db_block]
 set unit [$block getDefUnits]
 set failures 0
+set failed [dict create]
 proc fail {item text} {
     puts "check $item: FAIL $text"
     incr ::failures
+    dict incr ::failed $item
 }
 proc pass {item text} {
     puts "check $item: pass $text"
@@ -27,8 +29,9 @@ proc is_logic {master} {
                   && ![string match sg13g2_decap_* $name] && $name ne "sg13g2_antennanp"}]
 }
 
-# spare cells by group, from their names
+# spare cells by group from their names, and by kind from their cells
 set groups [dict create]
+set flops [dict create]
 set ties [dict create]
 set cells 0
 set others {}
@@ -36,31 +39,33 @@ foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![is_logic $master]} continue
     incr cells
-    set name [$inst getName]
-    if {[regexp {^spare_([0-9]+)_tie_[0-9]+$} $name - group]} {
-        dict lappend ties $group $inst
-    } elseif {[regexp {^spare_([0-9]+)_[0-9]+$} $name - group]} {
-        dict lappend groups $group $inst
-    } else {
+    if {![regexp {^spare_([0-9]+)_} [$inst getName] - group]} {
         lappend others $inst
+    } elseif {[$master getName] in [list $::env(SPARE_TIE) $::env(SPARE_TIE_HIGH)]} {
+        dict lappend ties $group $inst
+    } elseif {[$master isSequential]} {
+        dict lappend flops $group $inst
+    } else {
+        dict lappend groups $group $inst
     }
 }
 if {[dict size $groups] == 0} {
     fail groups "no spare groups"
 }
 
-# every spare gate and tie, and every tie net, is kept from repair and ECO edits
+# every spare gate and tie, and every tie net, is kept from repair and ECO
+# edits; the flops are not, because the tree and hold repair reach them
 set loose {}
 foreach inst [concat {*}[dict values $groups] {*}[dict values $ties]] {
     if {![$inst isDoNotTouch]} {
         lappend loose [$inst getName]
     }
-    if {[string match *_tie_* [$inst getName]]} {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {[$iterm getSigType] eq "SIGNAL" && $net ne "NULL" && ![$net isDoNotTouch]} {
-                lappend loose [$net getName]
-            }
+}
+foreach inst [concat {*}[dict values $ties]] {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm getSigType] eq "SIGNAL" && $net ne "NULL" && ![$net isDoNotTouch]} {
+            lappend loose [$net getName]
         }
     }
 }
@@ -97,17 +102,102 @@ proc is_used {inst tie_name} {
     return 0
 }
 
-# each group: tied gates and no flops, packed together; used gates are listed
+# the port that a clock pin hangs from, through buffers and clock gates
+proc clock_port {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [$bterm getName]
+            }
+        }
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver [$other getInst]
+            }
+        }
+        if {$driver eq ""} break
+        set master [[$driver getMaster] getName]
+        if {$master eq $::env(CLOCK_GATE_CELL)} {
+            set net [[$driver findITerm CLK] getNet]
+        } elseif {[string match sg13g2_buf_* $master]} {
+            set net [[$driver findITerm A] getNet]
+        } else {
+            break
+        }
+    }
+    return ""
+}
+
+proc tied_by {iterm masters} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal] && [[[$other getInst] getMaster] getName] in $masters} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# a spare flop is used once its data or reset leaves the ties; its output
+# only feeds the next flop's scan data
+proc flop_used {inst} {
+    return [expr {![tied_by [$inst findITerm D] $::env(SPARE_TIE)] || ![tied_by [$inst findITerm RESET_B] $::env(SPARE_TIE_HIGH)]}]
+}
+
+# each spare flop reaches the core clock, the scan enable and a chain
+proc flop_faults {inst} {
+    set faults {}
+    set port [clock_port [$inst findITerm CLK]]
+    if {$port ne $::env(SCAN_CORE_CLOCK)} {
+        lappend faults "clock from '$port', not $::env(SCAN_CORE_CLOCK)"
+    }
+    set enable [[$inst findITerm SCE] getNet]
+    if {$enable eq "NULL"} {
+        lappend faults "scan enable open"
+    }
+    if {[[$inst findITerm SCD] getNet] eq "NULL"} {
+        lappend faults "scan data open"
+    }
+    set output [[$inst findITerm Q] getNet]
+    if {$output eq "NULL" || [llength [$output getITerms]] < 2 && [llength [$output getBTerms]] == 0} {
+        lappend faults "output drives no chain"
+    }
+    return $faults
+}
+
+# each group: tied gates and flops, packed together; used cells are listed
 set tie_name $::env(SPARE_TIE)
 set wanted 0
 foreach entry $::env(SPARE_GROUP) {
     incr wanted [lindex [split $entry :] 1]
 }
-set group_failures $failures
 set centres [dict create]
 set spare_gates 0
 set used_gates 0
+set spare_flops 0
+set used_flops 0
 dict for {group members} $groups {
+    set group_flops [expr {[dict exists $flops $group] ? [dict get $flops $group] : {}}]
+    if {[llength $group_flops] < $::env(SPARE_FLOPS)} {
+        fail flops "spare_$group has [llength $group_flops] flops, under $::env(SPARE_FLOPS)"
+    }
+    foreach inst $group_flops {
+        set faults [flop_faults $inst]
+        if {[llength $faults]} {
+            fail flops "[$inst getName]: [join $faults {, }]"
+        }
+        if {[flop_used $inst]} {
+            puts "spares: spare_$group used: [$inst getName] ([[$inst getMaster] getName])"
+            incr used_flops
+        } else {
+            incr spare_flops
+        }
+    }
     set x1 1e30
     set y1 1e30
     set x2 -1e30
@@ -117,9 +207,6 @@ dict for {group members} $groups {
     set used_here {}
     foreach inst $members {
         set master [$inst getMaster]
-        if {[$master isSequential]} {
-            fail groups "spare_$group holds the flop [$inst getName]"
-        }
         if {[is_used $inst $tie_name]} {
             lappend used_here "[$inst getName] ([$master getName])"
             incr used_gates
@@ -129,12 +216,17 @@ dict for {group members} $groups {
         set box [$inst getBBox]
         set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
         set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    foreach inst [concat $members $group_flops] {
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
         set x1 [expr {min($x1, $x)}]
         set y1 [expr {min($y1, $y)}]
         set x2 [expr {max($x2, $x)}]
         set y2 [expr {max($y2, $y)}]
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
     }
     if {[llength $used_here]} {
         puts "spares: spare_$group [llength $used_here] used: [join $used_here {, }]"
@@ -146,6 +238,14 @@ dict for {group members} $groups {
         fail groups [format "spare_%s spreads over %.0f by %.0f um" $group [um [expr {$x2 - $x1}]] [um [expr {$y2 - $y1}]]]
     }
     dict set centres $group [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+}
+dict for {group members} $flops {
+    if {![dict exists $groups $group]} {
+        fail flops "spare_$group holds [llength $members] flops and no gates"
+    }
+}
+if {![dict exists $failed flops]} {
+    pass flops "every group holds at least $::env(SPARE_FLOPS) scan flops on $::env(SCAN_CORE_CLOCK) and a chain; $used_flops used, the other $spare_flops tied"
 }
 dict for {group members} $ties {
     foreach inst $members {
@@ -159,16 +259,17 @@ dict for {group members} $ties {
         }
     }
 }
-if {$failures == $group_failures} {
-    pass groups "[dict size $groups] groups of $wanted gates, no flops; $used_gates gates used, the other $spare_gates tied with outputs open"
+if {![dict exists $failed groups]} {
+    pass groups "[dict size $groups] groups of $wanted gates; $used_gates gates used, the other $spare_gates tied with outputs open"
 }
 
-# at least the planned share of the cells, used gates not counted
-set share [expr {double($spare_gates) / $cells}]
+# at least the planned share of the cells, used gates and flops not counted
+set unused [expr {$spare_gates + $spare_flops}]
+set share [expr {double($unused) / $cells}]
 if {$share < $::env(SPARE_SHARE)} {
-    fail share [format "%d unused spare gates are %.2f%% of %d cells, under %.2f%%" $spare_gates [expr {100 * $share}] $cells [expr {100 * $::env(SPARE_SHARE)}]]
+    fail share [format "%d unused spare gates and flops are %.2f%% of %d cells, under %.2f%%" $unused [expr {100 * $share}] $cells [expr {100 * $::env(SPARE_SHARE)}]]
 } else {
-    pass share [format "%d unused spare gates are %.2f%% of %d cells (%d used)" $spare_gates [expr {100 * $share}] $cells $used_gates]
+    pass share [format "%d unused spare gates and flops are %.2f%% of %d cells (%d used)" $unused [expr {100 * $share}] $cells [expr {$used_gates + $used_flops}]]
 }
 
 # every region holds a group, and every cell lies within reach of one
