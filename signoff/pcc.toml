@@ -10,13 +10,16 @@ gds = "build/pcc/final.gds"
 [[macro]]
 name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
 
-# release 1.1 is a metal-only change on the routed and filled database of
-# release 1.0, which make rebuilds from the release commit's own files
+# release 2.0 is laid out anew as a drop-in for release 1.0, whose floorplan
+# make rebuilds from the release commit's own files
 [frozen]
-start = "build/pcc/release_1_0/build/pcc/final.def"
-keep = ["base_layers", "placement", "clock_tree", "pins", "pin_order", "ports", "outline"]
-layers = ["TopVia1", "TopMetal1"]
-reason = "the event counter change is made in metal and vias by reconnecting spare gates and tie cells; no cell is added, removed, moved or resized"
+start = "build/pcc/release_1_0/build/pcc/2_1_floorplan.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 2.0 replaces release 1.0 in the chip, so the outline, core, pins, pin order and ports stay those of release 1.0's floorplan"
+
+[[goal]]
+figure = "power_mw"
+max = 63.0
 
 # as at a release of over 10,000 cells; the extra rules run on one core for over an hour here
 [decks]
