@@ -33,7 +33,7 @@ module pcc_apb_bridge (
 
   state_t      state;
   logic        request;
-  logic [11:0] address;
+  logic [11:2] address;
   logic [31:0] write_data;
   logic        write;
   logic        clk_run_async;
@@ -126,13 +126,14 @@ module pcc_apb_bridge (
   // request registers, held while the request is up
   always_ff @(posedge pclk) begin
     if (state == IDLE && apb_psel && !clk_down && ack_low) begin
-      address    <= apb_paddr;
+      address    <= apb_paddr[11:2];
       write_data <= apb_pwdata;
       write      <= apb_pwrite;
     end
   end
 
-  assign reg_addr  = address;
+  // word addresses; the byte offset is ignored
+  assign reg_addr  = {address, 2'b00};
   assign reg_wdata = write_data;
   assign reg_write = write;
 
