@@ -32,7 +32,7 @@ module pcc_axis_in #(
 
   pcc_clock_gate u_data_gate (
     .clk     (root_clk),
-    .en      (unit_en & accept),
+    .en      (unit_en & (accept | ~rst_n)),
     .test_en (scan_en),
     .gclk    (data_clk)
   );

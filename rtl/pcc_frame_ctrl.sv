@@ -297,14 +297,14 @@ module pcc_frame_ctrl #(
   // first sample of each pair
   pcc_clock_gate u_loc_even_gate (
     .clk     (root_clk),
-    .en      (unit_en & (loc_beat & ~loc_count[0])),
+    .en      (unit_en & (loc_beat & ~loc_count[0] | in_reset)),
     .test_en (scan_en),
     .gclk    (loc_even_clk)
   );
 
   pcc_clock_gate u_soft_even_gate (
     .clk     (root_clk),
-    .en      (unit_en & (soft_beat & ~soft_count[0])),
+    .en      (unit_en & (soft_beat & ~soft_count[0] | in_reset)),
     .test_en (scan_en),
     .gclk    (soft_even_clk)
   );
@@ -720,7 +720,7 @@ module pcc_frame_ctrl #(
   // local pipeline and centre select
   pcc_clock_gate u_loc_pipe_gate (
     .clk     (root_clk),
-    .en      (unit_en & (loc_step | (|lrd_valid))),
+    .en      (unit_en & ((loc_step | (|lrd_valid)) | in_reset)),
     .test_en (scan_en),
     .gclk    (loc_pipe_clk)
   );
@@ -746,7 +746,7 @@ module pcc_frame_ctrl #(
   // soft pipeline and centre select
   pcc_clock_gate u_soft_pipe_gate (
     .clk     (root_clk),
-    .en      (unit_en & (soft_step | (|srd_valid))),
+    .en      (unit_en & ((soft_step | (|srd_valid)) | in_reset)),
     .test_en (scan_en),
     .gclk    (soft_pipe_clk)
   );
@@ -774,7 +774,7 @@ module pcc_frame_ctrl #(
   // composite bank select and transport south
   pcc_clock_gate u_comp_pipe_gate (
     .clk     (root_clk),
-    .en      (unit_en & (comp_read | (|crd_valid))),
+    .en      (unit_en & ((comp_read | (|crd_valid)) | in_reset)),
     .test_en (scan_en),
     .gclk    (comp_pipe_clk)
   );
@@ -816,42 +816,42 @@ module pcc_frame_ctrl #(
 
     pcc_clock_gate u_cmp_addr_gate (
       .clk     (root_clk),
-      .en      (unit_en & (filling ? comp_write : comp_read)),
+      .en      (unit_en & ((filling ? comp_write : comp_read) | in_reset)),
       .test_en (scan_en),
       .gclk    (cmp_addr_clk)
     );
 
     pcc_clock_gate u_cmp_din_gate (
       .clk     (root_clk),
-      .en      (unit_en & (filling & comp_write)),
+      .en      (unit_en & (filling & comp_write | in_reset)),
       .test_en (scan_en),
       .gclk    (cmp_din_clk)
     );
 
     pcc_clock_gate u_lc_addr_gate (
       .clk     (root_clk),
-      .en      (unit_en & (filling ? (loc_write | edge_read) : loc_read)),
+      .en      (unit_en & ((filling ? (loc_write | edge_read) : loc_read) | in_reset)),
       .test_en (scan_en),
       .gclk    (lc_addr_clk)
     );
 
     pcc_clock_gate u_lc_din_gate (
       .clk     (root_clk),
-      .en      (unit_en & (filling & loc_write)),
+      .en      (unit_en & (filling & loc_write | in_reset)),
       .test_en (scan_en),
       .gclk    (lc_din_clk)
     );
 
     pcc_clock_gate u_sf_addr_gate (
       .clk     (root_clk),
-      .en      (unit_en & ((soft_write & (soft_target == 1'(b))) | (soft_read & (pass_buffer == 1'(b))))),
+      .en      (unit_en & (((soft_write & (soft_target == 1'(b))) | (soft_read & (pass_buffer == 1'(b)))) | in_reset)),
       .test_en (scan_en),
       .gclk    (sf_addr_clk)
     );
 
     pcc_clock_gate u_sf_din_gate (
       .clk     (root_clk),
-      .en      (unit_en & (soft_write & (soft_target == 1'(b)))),
+      .en      (unit_en & ((soft_write & (soft_target == 1'(b))) | in_reset)),
       .test_en (scan_en),
       .gclk    (sf_din_clk)
     );
@@ -918,14 +918,14 @@ module pcc_frame_ctrl #(
     // the work bank's side register takes the word of its even sample, the fill bank's the edge word
     pcc_clock_gate u_loc_side_gate (
       .clk     (root_clk),
-      .en      (unit_en & ((work_bank == 1'(b)) ? loc_word_read : edge_stage[3])),
+      .en      (unit_en & (((work_bank == 1'(b)) ? loc_word_read : edge_stage[3]) | in_reset)),
       .test_en (scan_en),
       .gclk    (loc_side_clk)
     );
 
     pcc_clock_gate u_soft_side_gate (
       .clk     (root_clk),
-      .en      (unit_en & (soft_word_read & (pass_buffer == 1'(b)))),
+      .en      (unit_en & ((soft_word_read & (pass_buffer == 1'(b))) | in_reset)),
       .test_en (scan_en),
       .gclk    (soft_side_clk)
     );

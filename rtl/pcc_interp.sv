@@ -122,7 +122,7 @@ module pcc_interp (
   // symmetric pre-add
   pcc_clock_gate u_pre_gate (
     .clk     (root_clk),
-    .en      (unit_en & line_moved),
+    .en      (unit_en & (line_moved | ~rst_n)),
     .test_en (scan_en),
     .gclk    (pre_clk)
   );
@@ -143,7 +143,7 @@ module pcc_interp (
   // constant products, summed in pairs
   pcc_clock_gate u_product_gate (
     .clk     (root_clk),
-    .en      (unit_en & pre_moved),
+    .en      (unit_en & (pre_moved | ~rst_n)),
     .test_en (scan_en),
     .gclk    (product_clk)
   );
@@ -162,7 +162,7 @@ module pcc_interp (
   // branch for the phase of this sample
   pcc_clock_gate u_sum_gate (
     .clk     (root_clk),
-    .en      (unit_en & active[3]),
+    .en      (unit_en & (active[3] | ~rst_n)),
     .test_en (scan_en),
     .gclk    (sum_clk)
   );
@@ -180,7 +180,7 @@ module pcc_interp (
   // round by 10, saturate, blank outside the frame
   pcc_clock_gate u_round_gate (
     .clk     (root_clk),
-    .en      (unit_en & active[4]),
+    .en      (unit_en & (active[4] | ~rst_n)),
     .test_en (scan_en),
     .gclk    (round_clk)
   );
@@ -192,7 +192,7 @@ module pcc_interp (
 
   pcc_clock_gate u_output_gate (
     .clk     (root_clk),
-    .en      (unit_en & active[5]),
+    .en      (unit_en & (active[5] | ~rst_n)),
     .test_en (scan_en),
     .gclk    (output_clk)
   );

@@ -76,7 +76,7 @@ module pcc_lane (
   // an idle lane holds its operands, so that its multipliers stay still
   pcc_clock_gate u_operand_gate (
     .clk     (root_clk),
-    .en      (unit_en & in_valid),
+    .en      (unit_en & (in_valid | ~rst_n)),
     .test_en (scan_en),
     .gclk    (operand_clk)
   );
@@ -107,7 +107,7 @@ module pcc_lane (
 
   pcc_clock_gate u_partial_gate (
     .clk     (root_clk),
-    .en      (unit_en & op_valid),
+    .en      (unit_en & (op_valid | ~rst_n)),
     .test_en (scan_en),
     .gclk    (partial_clk)
   );
@@ -134,7 +134,7 @@ module pcc_lane (
 
   pcc_clock_gate u_product_gate (
     .clk     (root_clk),
-    .en      (unit_en & pp_valid),
+    .en      (unit_en & (pp_valid | ~rst_n)),
     .test_en (scan_en),
     .gclk    (product_clk)
   );
@@ -183,7 +183,7 @@ module pcc_lane (
   // cancellation products (a * b) are never gathered, so they leave the accumulator alone
   pcc_clock_gate u_acc_gate (
     .clk     (root_clk),
-    .en      (unit_en & (prod_valid & prod_conj)),
+    .en      (unit_en & (prod_valid & prod_conj | ~rst_n)),
     .test_en (scan_en),
     .gclk    (acc_clk)
   );
@@ -201,7 +201,7 @@ module pcc_lane (
   // gather chain
   pcc_clock_gate u_gather_gate (
     .clk     (root_clk),
-    .en      (unit_en & (gather_load | gather_shift)),
+    .en      (unit_en & (gather_load | gather_shift | ~rst_n)),
     .test_en (scan_en),
     .gclk    (gather_clk)
   );

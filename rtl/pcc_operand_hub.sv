@@ -109,7 +109,7 @@ module pcc_operand_hub #(
 
   pcc_clock_gate u_info_gate (
     .clk     (root_clk),
-    .en      (unit_en & (info_change | (info_settle != 4'd0))),
+    .en      (unit_en & ((info_change | (info_settle != 4'd0)) | ~rst_n)),
     .test_en (scan_en),
     .gclk    (info_clk)
   );
@@ -148,7 +148,7 @@ module pcc_operand_hub #(
   // the next sweep that reads it replace every entry before its first beat
   pcc_clock_gate u_x_line_gate (
     .clk     (root_clk),
-    .en      (unit_en & (d_valid[STEP_DELAY] & uses_x(d_kind[STEP_DELAY], d_sweep[STEP_DELAY]))),
+    .en      (unit_en & ((d_valid[STEP_DELAY] & uses_x(d_kind[STEP_DELAY], d_sweep[STEP_DELAY])) | ~rst_n)),
     .test_en (scan_en),
     .gclk    (x_line_clk)
   );
@@ -164,7 +164,7 @@ module pcc_operand_hub #(
 
   pcc_clock_gate u_s_line_gate (
     .clk     (root_clk),
-    .en      (unit_en & (d_valid[STEP_DELAY] & (d_kind[STEP_DELAY] == KIND_CORR_S))),
+    .en      (unit_en & ((d_valid[STEP_DELAY] & (d_kind[STEP_DELAY] == KIND_CORR_S)) | ~rst_n)),
     .test_en (scan_en),
     .gclk    (s_line_clk)
   );
@@ -296,7 +296,7 @@ module pcc_operand_hub #(
     // an idle lane keeps its last operands instead of zeros
     pcc_clock_gate u_operand_gate (
       .clk     (root_clk),
-      .en      (unit_en & beat_valid),
+      .en      (unit_en & (beat_valid | ~rst_n)),
       .test_en (scan_en),
       .gclk    (operand_clk)
     );
@@ -384,7 +384,7 @@ module pcc_operand_hub #(
   // products never reach its adders
   pcc_clock_gate u_tap_first_gate (
     .clk     (root_clk),
-    .en      (unit_en & replica_first[15]),
+    .en      (unit_en & (replica_first[15] | ~rst_n)),
     .test_en (scan_en),
     .gclk    (tap_first_clk)
   );
@@ -399,7 +399,7 @@ module pcc_operand_hub #(
   // with four lanes the fifth product is lane 0's second beat
   pcc_clock_gate u_tap_second_gate (
     .clk     (root_clk),
-    .en      (unit_en & ((LANES == 4) ? replica_second[15] : replica_first[15])),
+    .en      (unit_en & (((LANES == 4) ? replica_second[15] : replica_first[15]) | ~rst_n)),
     .test_en (scan_en),
     .gclk    (tap_second_clk)
   );
@@ -412,7 +412,7 @@ module pcc_operand_hub #(
   // with four lanes the pairs hold the first beat while the fifth product follows
   pcc_clock_gate u_pair_gate (
     .clk     (root_clk),
-    .en      (unit_en & tree_first),
+    .en      (unit_en & (tree_first | ~rst_n)),
     .test_en (scan_en),
     .gclk    (pair_clk)
   );
@@ -426,7 +426,7 @@ module pcc_operand_hub #(
 
   pcc_clock_gate u_single_gate (
     .clk     (root_clk),
-    .en      (unit_en & ((LANES == 4) ? tree_second : tree_first)),
+    .en      (unit_en & (((LANES == 4) ? tree_second : tree_first) | ~rst_n)),
     .test_en (scan_en),
     .gclk    (single_clk)
   );
@@ -441,7 +441,7 @@ module pcc_operand_hub #(
 
   pcc_clock_gate u_replica_gate (
     .clk     (root_clk),
-    .en      (unit_en & sum_ready),
+    .en      (unit_en & (sum_ready | ~rst_n)),
     .test_en (scan_en),
     .gclk    (replica_clk)
   );

@@ -54,7 +54,7 @@ module pcc_recip (
 
   pcc_clock_gate u_divide_gate (
     .clk     (root_clk),
-    .en      (unit_en & (start | busy)),
+    .en      (unit_en & (start | busy | ~rst_n)),
     .test_en (scan_en),
     .gclk    (divide_clk)
   );

@@ -67,7 +67,7 @@ module pcc_residual #(
 
   pcc_clock_gate u_diff_gate (
     .clk     (root_clk),
-    .en      (unit_en & y_valid),
+    .en      (unit_en & (y_valid | ~rst_n)),
     .test_en (scan_en),
     .gclk    (diff_clk)
   );
@@ -137,7 +137,7 @@ module pcc_residual #(
 
     pcc_clock_gate u_entry_gate (
       .clk     (root_clk),
-      .en      (unit_en & (diff_valid & (write_ptr == PW'(k)))),
+      .en      (unit_en & ((diff_valid & (write_ptr == PW'(k))) | ~rst_n)),
       .test_en (scan_en),
       .gclk    (entry_clk)
     );
@@ -151,7 +151,7 @@ module pcc_residual #(
 
   pcc_clock_gate u_data_gate (
     .clk     (root_clk),
-    .en      (unit_en & load),
+    .en      (unit_en & (load | ~rst_n)),
     .test_en (scan_en),
     .gclk    (data_clk)
   );

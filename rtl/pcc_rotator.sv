@@ -58,7 +58,7 @@ module pcc_rotator (
 
   pcc_clock_gate u_phase_start_gate (
     .clk     (root_clk),
-    .en      (unit_en & (phase_next != phase_start)),
+    .en      (unit_en & (phase_next != phase_start | ~rst_n)),
     .test_en (scan_en),
     .gclk    (phase_start_clk)
   );
@@ -143,7 +143,7 @@ module pcc_rotator (
   // the sign of the table entry moves to the local sample
   pcc_clock_gate u_sample_gate (
     .clk     (root_clk),
-    .en      (unit_en & stage_valid[2]),
+    .en      (unit_en & (stage_valid[2] | ~rst_n)),
     .test_en (scan_en),
     .gclk    (sample_clk)
   );
@@ -160,7 +160,7 @@ module pcc_rotator (
   // complex multiply
   pcc_clock_gate u_product_gate (
     .clk     (root_clk),
-    .en      (unit_en & stage_valid[3]),
+    .en      (unit_en & (stage_valid[3] | ~rst_n)),
     .test_en (scan_en),
     .gclk    (product_clk)
   );
@@ -174,7 +174,7 @@ module pcc_rotator (
 
   pcc_clock_gate u_sum_gate (
     .clk     (root_clk),
-    .en      (unit_en & stage_valid[4]),
+    .en      (unit_en & (stage_valid[4] | ~rst_n)),
     .test_en (scan_en),
     .gclk    (sum_clk)
   );
@@ -190,7 +190,7 @@ module pcc_rotator (
 
   pcc_clock_gate u_output_gate (
     .clk     (root_clk),
-    .en      (unit_en & stage_valid[5]),
+    .en      (unit_en & (stage_valid[5] | ~rst_n)),
     .test_en (scan_en),
     .gclk    (output_clk)
   );

@@ -163,7 +163,7 @@ module pcc_sequencer #(
 
   pcc_clock_gate u_step_gate (
     .clk     (root_clk),
-    .en      (unit_en & issue),
+    .en      (unit_en & (issue | ~rst_n)),
     .test_en (scan_en),
     .gclk    (step_clk)
   );
@@ -199,7 +199,7 @@ module pcc_sequencer #(
   // the marker line is empty for most of a sweep, and shifting it then changes nothing
   pcc_clock_gate u_first_gate (
     .clk     (root_clk),
-    .en      (unit_en & ((t == 13'(FIRST_OUTPUT)) | (|read_first))),
+    .en      (unit_en & (((t == 13'(FIRST_OUTPUT)) | (|read_first)) | ~rst_n)),
     .test_en (scan_en),
     .gclk    (first_clk)
   );
@@ -210,7 +210,7 @@ module pcc_sequencer #(
 
   pcc_clock_gate u_index_gate (
     .clk     (root_clk),
-    .en      (unit_en & read_tap_valid),
+    .en      (unit_en & (read_tap_valid | ~rst_n)),
     .test_en (scan_en),
     .gclk    (index_clk)
   );
@@ -259,7 +259,7 @@ module pcc_sequencer #(
 
   pcc_clock_gate u_gather_gate (
     .clk     (root_clk),
-    .en      (unit_en & gather_active),
+    .en      (unit_en & (gather_active | ~rst_n)),
     .test_en (scan_en),
     .gclk    (gather_clk)
   );

@@ -249,7 +249,7 @@ module pcc_solver (
   // the store is written only by the gather, and read for the rest of the solve
   pcc_clock_gate u_store_gate (
     .clk     (root_clk),
-    .en      (unit_en & corr_wr),
+    .en      (unit_en & (corr_wr | ~rst_n)),
     .test_en (scan_en),
     .gclk    (store_clk)
   );
@@ -489,7 +489,7 @@ module pcc_solver (
 
   pcc_clock_gate u_quotient_gate (
     .clk     (root_clk),
-    .en      (unit_en & recip_done),
+    .en      (unit_en & (recip_done | ~rst_n)),
     .test_en (scan_en),
     .gclk    (quotient_clk)
   );
@@ -590,7 +590,7 @@ module pcc_solver (
 
   pcc_clock_gate u_p_hold_gate (
     .clk     (root_clk),
-    .en      (unit_en & (s1_kind == SLOT_P)),
+    .en      (unit_en & (s1_kind == SLOT_P | ~rst_n)),
     .test_en (scan_en),
     .gclk    (p_hold_clk)
   );
@@ -706,7 +706,7 @@ module pcc_solver (
 
   pcc_clock_gate u_acc_gate (
     .clk     (root_clk),
-    .en      (unit_en & ((s4_kind == SLOT_P) | (s4_kind == SLOT_TERM))),
+    .en      (unit_en & (((s4_kind == SLOT_P) | (s4_kind == SLOT_TERM)) | ~rst_n)),
     .test_en (scan_en),
     .gclk    (acc_clk)
   );
@@ -723,7 +723,7 @@ module pcc_solver (
 
   pcc_clock_gate u_acc_hold_gate (
     .clk     (root_clk),
-    .en      (unit_en & (s4_kind == SLOT_P)),
+    .en      (unit_en & (s4_kind == SLOT_P | ~rst_n)),
     .test_en (scan_en),
     .gclk    (acc_hold_clk)
   );
