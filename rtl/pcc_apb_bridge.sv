@@ -157,7 +157,7 @@ module pcc_apb_bridge (
   // the response is not reset by rst_n: pclk may still take it after a reset that follows the acknowledge
   pcc_clock_gate u_response_gate (
     .clk     (clk),
-    .en      (reg_req | ~clk_rst_n),
+    .en      (reg_req),
     .test_en (scan_en),
     .gclk    (response_clk)
   );
