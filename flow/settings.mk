@@ -129,6 +129,7 @@ export CTS_PAD_CELL = sg13g2_buf_4
 export CTS_PAD_DELAY = 0.15
 export CTS_PAD_ROUNDS = 8
 export CTS_ROOT_CELLS = sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2
+export CTS_MEAN_MARGIN = 0.08
 
 # repair after the tree, at the slow and fast corners
 export REPAIR_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp sg13g2_fill_* \
