@@ -314,3 +314,85 @@ plan, the others from the review of the change as written.
      - the reference points to the integration notes' *Metal-only changes*;
        the records are written and the documents speak of release 1.1
      - this review's reading of the documents
+
+Review of the base-layer revision (release 2.0)
+-----------------------------------------------
+
+The revision was read twice: before it was made, against the requirements and
+the release 1.1 sources (the first five rows), and once written, against the
+specification's *Power* section, the RTL and the clock tree script (the rest).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - in the workload window the macros serve 69,632 reads; selecting a
+       macro only for used reads leaves the local words read for each of
+       their two samples and the soft words for each of four steps, another
+       23,552 reads
+     - serious
+     - each word is read once and held in its side register, which loads only
+       in the cycle after its read; a macro is selected only for a word that
+       no register holds, or for a write
+     - ``power_breakdown``: 69,633 reads before, 25,601 after
+   * - the read registers and collars run on the free clock in every mode, the
+       hub drives zeros to idle lanes, the accumulators load in the
+       cancellation sweep, and a rule based on hold multiplexers finds none of
+       them
+     - serious
+     - banks are gated by their activity in the window: read registers on a
+       read the cycle before, collars while the memory test runs, idle lanes
+       hold their operands, the accumulators' gate is closed in the
+       cancellation sweep, and no isolation enters the accumulate loop
+     - ``power_breakdown``, by group, unit and gate; ``release_2_0``
+   * - a new tree moves the insertion delay that the chip balances against,
+       by 0.1 to 0.5 ns with another gate level
+     - serious
+     - every gate hangs on the free clock with its unit's enable, so no gate
+       is nested; the tree holds the mean insertion of each clock within
+       0.07 ns of release 1.0's at every corner, and the views are compared
+       with release 1.0's
+     - ``make clock-report`` in ``release_2_0``; the views' comparison
+   * - after a change to the register unit the times at the other units'
+       borders move, and synthesis with kept borders rebuilds them
+     - serious
+     - synthesis writes the border times, and a later reference keeps them
+       (``make synth-reference``)
+     - ``kept_borders``: 43 of 46 units unchanged with the times, 38 without
+   * - a missed power goal makes both release criteria fail, and the power
+       window lies in an unlocked file
+     - minor
+     - both outcomes are stated, and the ``[power]`` section is that of
+       release 1.1
+     - ``release_2_0``; the configuration compared with release 1.1's
+   * - the APB response register's gate opened while the core was in reset, so
+       a ``clk`` reset after the acknowledge overwrote the response that
+       ``pclk`` was about to return
+     - serious
+     - that gate opens only on a served access; the register keeps no reset
+     - this review's reading of the RTL; ``test=reset_apb``
+   * - taps left later than the padding target raise the spread of ``clk``
+       insertion from 0.27 to about 0.6 ns at the slow corner, which moves
+       the timing models' ``min_clock_tree_path`` arcs and adds hold buffers,
+       while the specification still said the taps were padded to the latest
+     - minor
+     - the specification and the integration notes give the spread and the
+       arcs that moved; the mean stays within its bound
+     - ``release_2_0``, clock report and views' comparison
+   * - the spare flip-flops' clock pins cost about 0.53 mW in the window
+       (0.044 pJ a cycle each), not the 0.36 mW stated, and about 0.8 mW with
+       their share of the tree
+     - minor
+     - the integration notes give the measured figure
+     - ``power_breakdown``
+   * - sign-off charges a macro read by the product of the ``A_MEN`` and
+       ``A_REN`` probabilities, so its macro power falls faster than the
+       number of reads
+     - minor
+     - the power record gives the reads' energy at the Liberty's 48.3 pJ a
+       read beside sign-off's figure
+     - ``power_breakdown``

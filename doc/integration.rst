@@ -302,32 +302,48 @@ are numbered as in *Seixal-PCC interface*, section *Memory test*: 0 to 7
 Metal-only changes
 ------------------
 
-The block holds 60 spare groups of 20 gates: three ``sg13g2_inv_1``, one
-``sg13g2_inv_4``, two ``sg13g2_buf_2``, one ``sg13g2_buf_4``, three
-``sg13g2_nand2_1``, one ``sg13g2_nand3_1``, three ``sg13g2_nor2_1``, two
-``sg13g2_a21oi_1``, two ``sg13g2_o21ai_1`` and two ``sg13g2_mux2_1``. Their
-inputs are tied low by ``sg13g2_tielo`` cells, at most eight inputs to a
-tie, and every standard cell lies within 200 um of a group. Release 1.1 used
-12 of the 1,200 gates and one tie's spare capacity (``runs/eco_counters.rst``).
-At least 1% of the cells must stay spare, so about 370 more gates can be used.
+The block holds 60 spare groups of 20 gates and two flip-flops. The gates are
+three ``sg13g2_inv_1``, one ``sg13g2_inv_4``, two ``sg13g2_buf_2``, one
+``sg13g2_buf_4``, three ``sg13g2_nand2_1``, one ``sg13g2_nand3_1``, three
+``sg13g2_nor2_1``, two ``sg13g2_a21oi_1``, two ``sg13g2_o21ai_1`` and two
+``sg13g2_mux2_1``. Their inputs are tied low by ``sg13g2_tielo`` cells, at
+most eight inputs to a tie, and every standard cell lies within 200 um of a
+group. At least 1% of the cells must stay spare.
 
-The groups hold no flip-flop. A fix that needs new state, such as another
-register, a wider counter or a pipeline stage, can't be made in metal on this
-base. It needs a base-layer revision: new cells placed in the rows, the
-placement legalized around them, the scan chains stitched again and the clock
-tree extended to the new registers, and a new mask set from the wells up. Such
-a revision should also add spare scan flip-flops with reset to the groups,
-hung on the clock tree and a scan chain, so that later fixes with state can be
-made in metal.
+Each spare group also holds two ``sg13g2_sdfrbp_1`` scan flip-flops, with
+data tied low by an ``sg13g2_tielo`` and reset tied high by an
+``sg13g2_tiehi`` of the group's own. They are made after global placement and
+before the scan stitch, so they lie on the scan chains, and their clock pins
+hang directly on the ``clk`` tree like any other register. A fix that needs
+new state therefore takes a spare flop by reconnecting its data, reset and
+output in metal, with no change to the clock. A spare clock gate with a tied
+enable in each group was not chosen: it would add 60 gates and 60 gated
+clocks of two registers each, which the tree builder leaves without a tree,
+and a fix would have to reconnect the gate's enable as well.
 
-A base-layer revision should also be synthesized with every module's borders
-kept. Release 1.0 was synthesized flat, so the reference that synthesis makes
-from changed RTL has other gates in every unit, and sign-off's equivalence
-could not decide the products of the rotator's sine multipliers in the
-release 1.1 layout against it. In a trial with kept borders, every unchanged
-unit was rebuilt with the same cells by type and count, at an estimated setup
-slack of 0.64 ns in place of 1.59 ns after synthesis
-(``runs/equiv_reference.rst``).
+The cost is that the 120 spare clock pins toggle in every cycle. At about
+0.03 pJ a cycle each this is about 0.36 mW at 100 MHz in the workload window,
+under 1% of the block's power there. The flops and their ties take about
+9,100 um2 (120 flops of 68.9 um2 and 120 ties of 7.3 um2), about 0.4% of the
+core outside the macros and halos. The ``clk`` tree reaches 9,479 registers in
+place of 9,359, which at eight registers a leaf is at most 15 more leaf
+buffers. The flops are not dont_touch, because the tree builder and hold
+repair must reconnect their clock and scan pins; their tie cells and tie nets
+are.
+
+A metal-only change is made on the routed and filled database of the release
+that it changes, rebuilt by make from that release's commit, as release 1.1
+was made on release 1.0 (its commit holds the script and records). Release
+2.0 is synthesized with every module's borders kept and writes the times at
+those borders. The reference of a later change must be synthesized from its
+RTL with the release's border times by the same synthesis version (``make
+synth-reference BORDERS_RELEASE=commit``), so that the units that the change
+leaves alone come out with the gates of the release and sign-off's
+equivalence can pair them. On the release 2.0 RTL a one-line change to the
+register unit left 43 of the 46 units unchanged with the border times (38
+without them). The top level's own gates, which hold the unit gates' enables,
+were rebuilt, and two cells of the interpolator were drawn anew, so a later
+change should expect those two units to differ (``runs/kept_borders.rst``).
 
 Release 1.1 differs from release 1.0 in Metal1 to Metal5 and Via1 to Via4
 alone; the cells, wells, Activ, GatPoly, the implants, Cont, TopVia1 and

@@ -451,7 +451,10 @@ Unit boundaries
 ~~~~~~~~~~~~~~~
 
 The ports below are the contracts between units. Every unit clocked by a gated
-clock receives it from its own ``pcc_clock_gate`` in ``pcc_top``.
+clock receives it from its own ``pcc_clock_gate`` in ``pcc_top``. A unit with
+bank gates (*Power*) also receives the free ``clk`` as ``root_clk``, its unit
+gate's enable as ``unit_en`` and ``scan_en``; these three are left out of the
+tables below.
 
 ``pcc_lane``
 
@@ -756,15 +759,15 @@ In every other cycle the counter adds the increment and saturates, as before.
 A write restarts the counter in the same way, so the events of its cycle are
 kept; its data is ignored.
 
-Release 1.1 is made in metal and vias only, on the routed and filled database
-of release 1.0, with the spare groups that *Seixal-PCC integration notes*,
-section *Metal-only changes*, describes. In the release 1.0
-netlist each counter's clear is the write strobe (``reg_req`` and
-``reg_write``) gated by the counter's decode, so the change moves those gates
-from the write strobe to the request strobe, puts a multiplexer from a spare
-group ahead of each counter's low bits to load the increment, and changes two
-bits of the ``ID`` read term. The spare groups hold no flip-flop, so a later
-change that needs new state cannot be made in metal on this base.
+Release 1.1 was made in metal and vias only, on the routed and filled
+database of release 1.0, with the spare groups that *Seixal-PCC integration
+notes*, section *Metal-only changes*, describes. In the release 1.0 netlist
+each counter's clear was the write strobe (``reg_req`` and ``reg_write``)
+gated by the counter's decode, so the change moved those gates from the write
+strobe to the request strobe, put a multiplexer from a spare group ahead of
+each counter's low bits to load the increment, and changed two bits of the
+``ID`` read term. Release 2.0 builds the same RTL anew, and its spare groups
+also hold flip-flops.
 
 Test
 ----
@@ -797,6 +800,256 @@ register delay every command by two cycles, so ``A_BIST_EN`` rises after edge
 After the last access at edge 10,249 the controller waits for the check of the
 last read and sets done at edge 10,252. The frame control leaves its pending
 state and releases the inputs at the next edge.
+
+Power
+-----
+
+The block's power is set by the workload window of *Throughput*: one
+re-estimation pass with the next frame arriving. Three rules keep it low.
+Each SRAM word is read once for the samples that it holds. A register bank is
+clocked only at the edges where its next value can differ from its present
+one. An idle datapath holds its operands rather than taking zeros.
+
+Clock gates
+~~~~~~~~~~~
+
+Every clock gate is a ``pcc_clock_gate`` around ``sg13g2_slgcp_1``, and every
+gate takes ``clk`` or ``pclk`` straight from the clock tree, so the path from
+a clock port to any register passes at most one gate. A unit in ``pcc_top``
+has its unit gate, open while the unit has work and while the core is in
+reset. A register bank inside a unit that is idle for much of the window has
+a bank gate of its own, fed by the free ``clk`` (``root_clk`` at the unit's
+ports), whose enable is the bank's enable and the unit gate's enable
+(``unit_en``). A bank gate replaces the bank's hold select. Where a bank
+loads from more than one source, the data select stays.
+
+The cell latches its enable while its clock is low, so every enable is formed
+from registers, or from input ports for the stream inputs, in the cycle
+before the edge that it lets through. The test enable of every gate is
+``scan_en``, which opens it in shift. Every bank gate is open while the
+core's reset is asserted, as the unit gates are. A bank with an asynchronous
+reset then also sees a clock edge, and a bank without one loads from its
+reset sources, so no enable that reads it is unknown when the reset ends. The
+one exception is the APB response register, whose gate opens only on a served
+access: it has no reset, so that ``pclk`` can still take a response after a
+``clk`` reset that follows the acknowledge. ``pclk`` has no gate: its
+88 registers draw about 0.07 mW at the workload, and a gate on them would move
+the bus clock's insertion delay by about 0.26 ns.
+
+Memory reads
+~~~~~~~~~~~~
+
+A local word holds two samples and is read at its even sample; the odd sample
+comes from the side register, which still holds the word. A soft word holds
+two symbols and serves four steps, so it is read at the first of them. A
+composite word holds one sample and is read once for it. A macro is selected
+(``A_MEN`` high) only for a write or for the read of a word that no register
+holds. A side register loads only in the cycle after its read, when the
+macro's read register holds the new word.
+
+A sweep reads only the stores whose samples it uses. With its correlations
+taken LANES at a time in the order of *Correlations*, the composite store is
+read in cancellation sweeps and in correlation sweeps that hold a p_x or p_s
+correlation, the local store in every sweep but the soft correlation sweeps
+made only of p_s and r_ss, and the soft store only in soft correlation
+sweeps. With four lanes this leaves out the composite reads of sweep 2 of
+pass 0 and of sweeps 2 to 4 of a re-estimation pass, and the local reads of
+sweeps 0 and 1 of a re-estimation pass. The rotator and the interpolator
+receive valid samples only in the sweeps that use them, and hold their state
+in the others. The edge words keep their own registers: the first local word
+of the next frame is read once from the fill bank at the start of the
+cancellation sweep, and the last word of the work frame is copied from the
+side register when its samples pass.
+
+``A_DOUT`` holds the last word read until the next read, on either port. The
+read register in ``pcc_sram`` therefore loads only in the cycle after a read,
+through ``u_read_gate``. A flip-flop on the free clock records a read sampled
+by the macro at an edge, on the port that ``A_BIST_EN`` selects, and opens the
+gate for the next edge. After the first read the register holds the same word
+at every edge as one that loads every cycle. Before it the register holds its
+reset value, and every consumer (the side registers, the composite select and
+the collar's compare) samples it only in the cycle after a read. The 18
+registers of each ``pcc_bist_collar`` sit behind ``u_collar_gate``, open while
+``pcc_bist_ctrl`` is busy, from the edge after it takes the start to the edge
+at which it sets done. That covers the clear of the fail flags, the march and
+the check of the last read, and the fail flag holds its value while the gate
+is closed.
+
+Held operands
+~~~~~~~~~~~~~
+
+A lane's operand register loads only on a beat (``in_valid``), and the hub's
+operand register for that lane only on the lane's beat, so an idle lane and
+the long wires to it hold their last operands and its three multipliers stay
+still. In a cancellation sweep with four lanes, lanes 1 to 3 carry a beat on
+every other cycle. The partial-product and product registers follow the beat
+on ``op_valid`` and ``pp_valid``.
+
+The accumulator loads only correlation products (``prod_valid`` with
+``prod_conj``), because the cancellation sweep's products are never gathered.
+Its enable is registered, and the accumulate loop from the product register
+through the adder and the load select into the accumulator keeps its single
+cycle. No isolation gate is placed in that loop. The replica adder tree takes
+the lane products only for cancellation beats, so correlation products never
+toggle its adders.
+
+The hub's x delay line shifts only in sweeps that read x and its s line only
+in re-estimation correlation sweeps; the ten fill steps of a sweep replace
+every entry of a line before its first beat. The step information line shifts
+only while its input differs from its first stage and for eleven cycles after.
+The hub tells the rotator and the interpolator from stage 5 of that line
+whether a step uses x (``x_use``) or s (``s_use``), which meets the frame
+control's local and soft samples five cycles after the step's issue. Each
+rotator stage is clocked by a valid bit that follows the sample and starts
+only with ``x_use``, so a sweep that does not read x leaves the phase
+accumulator, the table and the multipliers still; every sweep restarts the
+phase from ``phase_start``, which loads only when ``FREQ`` has changed it. The
+interpolator's window shifts only with ``s_use``, its pre-add registers load
+at the edge after the window moved and its product registers at the edge after
+that.
+
+Bank gates
+~~~~~~~~~~
+
+Every bank gate below also takes its unit's enable. ``b`` is a bank of the
+frame buffers, ``i`` a lane and ``k`` an entry of the residual buffer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - enable
+     - registers
+     - flip-flops
+   * - ``u_frame.u_input_gate``
+     - a stream beat, a swap, a frame dropped for its number, the end of a
+       memory test, reset
+     - input counters, frame numbers, discard and complete flags, soft target
+     - 51
+   * - ``u_frame.u_loc_even_gate``, ``u_soft_even_gate``
+     - a beat of an even sample or symbol
+     - the held even sample or symbol
+     - 16 each
+   * - ``u_frame.u_last_pass_gate``
+     - the end of a re-estimation pass, reset
+     - ``last_pass_cycles``
+     - 16
+   * - ``u_frame.u_loc_pipe_gate``, ``u_soft_pipe_gate``
+     - a step of a sweep that uses x or s, or one still in the read pipeline
+     - local and soft read pipelines and centre registers
+     - 40, 44
+   * - ``u_frame.u_comp_pipe_gate``
+     - a composite read, or one still in the pipeline
+     - composite bank select and transport
+     - 102
+   * - ``u_frame.u_edge_gate``
+     - the last word at the side register, a swap, an edge word read or
+       zeroed, the end of a memory test, reset
+     - ``loc_last_word``, ``loc_prev_word``, ``loc_next_word``
+     - 96
+   * - ``u_frame.g_bank[b]`` address and data gates (six)
+     - a write into the bank, or a read of it
+     - address and write data of each store
+     - 10 or 32 each
+   * - ``u_frame.g_bank[b].u_loc_side_gate``, ``u_soft_side_gate``
+     - a new word at the read register
+     - ``loc_side``, ``soft_side``
+     - 32 each
+   * - ``g_sram[m].u_sram.u_read_gate``
+     - a read at the previous edge, reset
+     - read register
+     - 32 each
+   * - ``g_sram[m].u_sram.u_collar.u_collar_gate``
+     - memory test busy, reset
+     - collar
+     - 18 each
+   * - ``g_lane[i].u_lane.u_operand_gate``
+     - ``in_valid``
+     - operands
+     - 58 each
+   * - ``g_lane[i].u_lane.u_partial_gate``, ``u_product_gate``
+     - ``op_valid``, ``pp_valid``
+     - partial products, products
+     - 89, 60 each
+   * - ``g_lane[i].u_lane.u_acc_gate``
+     - ``prod_valid`` and ``prod_conj``
+     - accumulators
+     - 82 each
+   * - ``g_lane[i].u_lane.u_gather_gate``
+     - ``gather_load`` or ``gather_shift``
+     - gather register
+     - 82 each
+   * - ``u_hub.g_select[i].u_operand_gate``
+     - the lane's beat
+     - the lane's operands
+     - 58 each
+   * - ``u_hub.u_info_gate``
+     - step information changed, or settling
+     - step information line
+     - 95
+   * - ``u_hub.u_x_line_gate``, ``u_s_line_gate``
+     - a step of a sweep that reads x, or s
+     - x and s delay lines
+     - 216, 168
+   * - ``u_hub.u_tap_first_gate``, ``u_tap_second_gate``, ``u_pair_gate``,
+       ``u_single_gate``, ``u_replica_gate``
+     - the cancellation beats as they pass down the replica tree
+     - tap products, pair and single sums, replica
+     - 232, 58, 120, 64, 44
+   * - ``u_rotator.u_phase_start_gate``
+     - ``phase_start`` would change
+     - ``phase_start``
+     - 24
+   * - ``u_rotator`` stage gates (six, ``u_input_gate`` to ``u_output_gate``)
+     - the sample's valid bit with ``x_use``, then its delays
+     - rotator stages
+     - 31, 26, 60, 84, 42, 24
+   * - ``u_interp.u_line_gate``, ``u_pre_gate``, ``u_product_gate``
+     - a window shift with ``s_use``, then one and two edges later
+     - window, pre-adds, products
+     - 144, 162, 200
+   * - ``u_interp.u_sum_gate``, ``u_round_gate``, ``u_output_gate``
+     - the sample's valid bit with ``s_use``, delayed
+     - sum, rounding, output
+     - 52, 32, 24
+   * - ``u_sequencer.u_step_gate``, ``u_first_gate``, ``u_index_gate``,
+       ``u_gather_gate``
+     - issue, a first-read marker in the line, a composite read, gathering
+     - step, marker line, read index, gather control
+     - 18, 14, 12, 87
+   * - ``u_solver.u_store_gate``
+     - ``corr_wr``
+     - correlation store
+     - 1,600
+   * - ``u_solver.u_taps_gate``, ``u_acc_gate``, ``u_acc_hold_gate``,
+       ``u_p_hold_gate``, ``u_quotient_gate``, ``u_recip.u_divide_gate``
+     - a tap write, a term, a right-hand side, a quotient, divider busy
+     - taps, accumulator and holds, quotient, divider
+     - 320, 84, 84, 52, 52, 69
+   * - ``u_residual.g_entry[k].u_entry_gate``
+     - a write of entry k
+     - output buffer entry
+     - 25 each
+   * - ``u_residual.u_diff_gate``, ``u_data_gate``
+     - ``y_valid``, an output load
+     - difference, output data
+     - 48, 24
+   * - ``u_comp_in``, ``u_loc_in``, ``u_soft_in`` ``u_data_gate``
+     - an accepted beat
+     - input data
+     - 37, 21, 18
+   * - ``u_regs.u_shadow_gate``, ``u_active_gate``
+     - a write, a swap
+     - shadow and active frame parameters
+     - 76 each
+   * - ``u_apb.u_response_gate``
+     - an access served
+     - response
+     - 33
+
+The gates' clock-pin toggles in the workload window, the reads per macro
+before and after, and the power by unit are recorded with the runs, in *Where
+the power goes*.
 
 Floorplan
 ---------
@@ -860,7 +1113,14 @@ times to sixteen taps about 266 um apart. Each register and clock gate joins
 the tap above it. Below each tap, and below each clock gate, a tree of
 clusters of at most eight registers is built, with ``sg13g2_buf_4`` at the
 leaves because the kit's fanout limit of 8 binds clocks too. The taps are then
-padded with buffers to the latest of them. Each macro's clock comes from its
+padded with buffers towards the latest of them, but only so far as holds the
+mean insertion of all registers at release 1.0's, since the chip balances its
+own clock against that mean. A tap whose gated trees are deeper than the
+target stays later than the others, and hold repair covers the spread that
+this leaves. Each macro's clock comes from its
 own buffer at its pin edge, fed from the third level of the spine and padded
 so that it arrives about 0.7 ns ahead of the macro's read and write registers.
-``pclk`` serves only the west end and gets an ordinary tree.
+``pclk`` serves only the west end and gets an ordinary tree. Its registers are
+placed within 400 um of the west edge, beside their port, so that the tree
+stays as short as release 1.0's. Each clock gate is placed at the centre of
+the registers behind it before the trees are built.

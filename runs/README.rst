@@ -207,4 +207,8 @@ that preceded the release build. ``equiv_reference`` records a fourth
 reference netlist for sign-off's equivalence of release 1.1, the cause of the
 undecided registers and a synthesis trial with kept module borders, and the
 same check run again. ``bench_time`` records the testbench's run time, its
-cause and the change that brought it within its budget.
+cause and the change that brought it within its budget. ``kept_borders`` records
+synthesis with kept module borders and border times, the trial of a one-line
+change with and without them, the cost against flat synthesis, and the setup
+miss after placement with its cause, the settings tried and the change to the
+lane's accumulator that would close it.
