@@ -218,7 +218,7 @@ xsim-bad: $(RESULTS)/sim/unreset_control.v
 	    echo "xsim-bad: the simulation failed, as it must"
 
 # hand-off views and the whole sign-off, with the project's own checks on the final layout
-handoff: final views read-views route-abstract bist-sim bist-sim-timed
+handoff: final views read-views route-abstract bist-sim bist-sim-timed compare-views
 
 SIGNOFF_OWN := check-floorplan check-spares check-density clock-report scan-sim xsim prove-mutants bist-ir
 

@@ -55,3 +55,25 @@ $(RELEASE_1_1_DIR)/build/pcc/final.gds: $(RELEASE_1_1_DIR)/commit.txt
 	@cd $(RELEASE_1_1_DIR) && $(RELEASE_ENV) $(MAKE) --no-print-directory final
 
 release-1.1: $(RELEASE_1_1_DIR)/build/pcc/final.gds
+
+# release 1.0's hand-off views, by its own make, and every difference of this
+# release's abstract and timing models from them
+$(BASE_RESULTS)/views/$(TOP).lef: $(BASE_RESULTS)/6_1_fill.odb
+	@cd $(BASE_DIR) && $(RELEASE_ENV) $(MAKE) --no-print-directory views
+
+.PHONY: compare-views compare-views-bad
+
+compare-views: $(RESULTS)/views/$(TOP).lef $(BASE_RESULTS)/views/$(TOP).lef scripts/compare_views.py
+	@mkdir -p $(REPORTS)
+	@$(PYTHON) scripts/compare_views.py $(BASE_RESULTS)/views $(RESULTS)/views > $(REPORTS)/views_compare.txt; \
+	    status=$$?; grep "^compare_views" $(REPORTS)/views_compare.txt; exit $$status
+
+# the comparison must stop on a timing model cut off in the middle
+compare-views-bad: $(RESULTS)/views/$(TOP).lef $(BASE_RESULTS)/views/$(TOP).lef scripts/compare_views.py
+	@rm -rf $(RESULTS)/views_cut && cp -r $(RESULTS)/views $(RESULTS)/views_cut
+	@head -n 2000 $(RESULTS)/views/$(TOP)_func_slow_1p08V_125C.lib > $(RESULTS)/views_cut/$(TOP)_func_slow_1p08V_125C.lib
+	@$(PYTHON) scripts/compare_views.py $(BASE_RESULTS)/views $(RESULTS)/views_cut > $(LOGS)/compare_views_bad.log; \
+	    status=$$?; grep "^compare_views" $(LOGS)/compare_views_bad.log; \
+	    [ $$status -eq 2 ] && grep -q "^compare_views: can't read" $(LOGS)/compare_views_bad.log \
+	        || { echo "compare-views-bad: the comparison read a cut timing model"; exit 1; }; \
+	    echo "compare-views-bad: the comparison failed, as it must"
