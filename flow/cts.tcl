@@ -341,9 +341,9 @@ proc port_mean {port} {
     set entry [mid_arrival [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]]
     return [expr {[mean_mid_arrival [registers_below [[[ord::get_db_block] findBTerm $port] getNet]]] - $entry}]
 }
-# the reference's mean less a margin: the routed and extracted mean of this
-# tree came out about 0.08 ns further above its estimate than release 1.0's
-# did (three layouts of the present sources)
+# the reference's mean, for the core clock less a margin: the routed and
+# extracted mean of its spine came out about 0.08 ns further above its
+# estimate than release 1.0's did (three layouts of the present sources)
 proc reference_mean {port} {
     set channel [open $::env(CTS_REFERENCE)]
     set reference [read $channel]
@@ -351,7 +351,7 @@ proc reference_mean {port} {
     if {![regexp -line "^clock $port \\S+ slow: .* mean (\[0-9.\]+) ns" $reference - mean]} {
         error "spine: no mean of $port in $::env(CTS_REFERENCE)"
     }
-    return [expr {$mean - $::env(CTS_MEAN_MARGIN)}]
+    return [expr {$port eq $::env(CTS_CLOCK) ? $mean - $::env(CTS_MEAN_MARGIN) : $mean}]
 }
 if {$::env(CTS_REFERENCE) ne ""} {
     set_driving_cell -lib_cell $::env(CTS_SPINE_CELL) -pin X [get_ports [list $::env(CTS_CLOCK) $::env(CTS_BUS_CLOCK)]]

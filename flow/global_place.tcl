@@ -17,8 +17,13 @@ foreach entry $::env(REGION_BUDGETS) {
 
 # the registers of the bus clock stand at the west end of the channel, beside
 # their port, so that its tree stays as short as release 1.0's
+# the channel's edge rows are left out, since the macros' read registers
+# stand there and the legalizer moves other cells out of a region
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 lassign [dict get $regions channel_west] west_x1 west_y1 west_x2 west_y2
 set west_x2 [expr {$west_x1 + round($::env(BUS_CLOCK_REACH) * $unit)}]
+set west_y1 [expr {$west_y1 + 3 * $row_height}]
+set west_y2 [expr {$west_y2 - 3 * $row_height}]
 set west_region [odb::dbRegion_create $block bus_clock]
 $west_region setRegionType INCLUSIVE
 odb::dbBox_create $west_region $west_x1 $west_y1 $west_x2 $west_y2
@@ -35,7 +40,6 @@ puts "global_place: $west_count registers of $::env(CTS_BUS_CLOCK) within $::env
 
 # read registers stand at their macro's pin edge, just past the halo, held
 # there while the rest is placed
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set halo [expr {round($::env(MACRO_HALO) * $unit)}]
 set held {}
 foreach macro [macro_instances $block] {

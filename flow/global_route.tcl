@@ -17,6 +17,23 @@ report_corners global_route
 global_route -start_incremental
 set_max_transition $::env(REPAIR_MAX_SLEW) [current_design]
 repair_design
+
+# every input port but the clocks drives one buffer alone, as at the first
+# repair; the repairs since may have hung registers on a port's net beside
+# its buffer
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in [list $::env(CTS_CLOCK) $::env(CTS_BUS_CLOCK)]} continue
+    set loads [[$bterm getNet] getITerms]
+    if {![llength $loads]} continue
+    if {[llength $loads] == 1} {
+        set cell [get_lib_cells -quiet [[[[lindex $loads 0] getInst] getMaster] getName]]
+        if {[llength $cell] && [get_property [lindex $cell 0] is_buffer]} continue
+    }
+    insert_buffer -net [[$bterm getNet] getName] -buffer_cell $::env(PORT_BUFFER) -buffer_name port_buffer -net_name port_buffer_net
+    puts "global_route: [$bterm getName] drives [llength $loads] pins beside its buffer; buffered again"
+}
+
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
