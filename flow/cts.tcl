@@ -498,11 +498,25 @@ puts "spine: $pads paddings, $split buffers under taps over the fanout limit"
 # again. Passing it is avoided because the routed tree of release 2.0 came out
 # at its estimate while release 1.0's came out 0.09 ns below it.
 proc root_buffer {port cell} {
-    set box [[[port_load $port] getInst] getBBox]
-    insert_buffer -net [[[[ord::get_db_block] findBTerm $port] getNet] getName] -buffer_cell $cell \
-        -location [list [expr {double([$box xMin]) / $::unit}] [expr {double([$box yMin]) / $::unit}]] \
-        -buffer_name root_pad -net_name root_pad_net
-    return [[port_load $port] getInst]
+    set net [[[ord::get_db_block] findBTerm $port] getNet]
+    set loads [lsort -real -index 1 [lmap iterm [$net getITerms] {list $iterm [[$iterm getBBox] xCenter]}]]
+    set groups [expr {int(ceil([llength $loads] / double($::env(CTS_LEAF_SIZE))))}]
+    set buffers {}
+    for {set group 0} {$group < $groups} {incr group} {
+        set members [lrange $loads [expr {$group * [llength $loads] / $groups}] [expr {($group + 1) * [llength $loads] / $groups - 1}]]
+        set box [[[lindex $members 0 0] getInst] getBBox]
+        set pins [lmap entry $members {
+            set iterm [lindex $entry 0]
+            get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }]
+        insert_buffer -load_pins $pins -buffer_cell $cell \
+            -location [list [expr {double([$box xMin]) / $::unit}] [expr {double([$box yMin]) / $::unit}]] \
+            -buffer_name root_pad -net_name root_pad_net
+    }
+    foreach iterm [$net getITerms] {
+        lappend buffers [$iterm getInst]
+    }
+    return $buffers
 }
 if {$::env(CTS_REFERENCE) ne ""} {
     foreach port [list $::env(CTS_CLOCK) $::env(CTS_BUS_CLOCK)] {
@@ -514,10 +528,12 @@ if {$::env(CTS_REFERENCE) ne ""} {
             set best ""
             set best_miss [expr {abs($target - $mean)}]
             foreach cell $::env(CTS_ROOT_CELLS) {
-                set buffer [root_buffer $port $cell]
+                set buffers [root_buffer $port $cell]
                 set trial [port_mean $port]
                 set miss [expr {abs($target - $trial)}]
-                take_out $buffer
+                foreach buffer $buffers {
+                    take_out $buffer
+                }
                 if {$trial <= $target && $miss < $best_miss} {
                     set best $cell
                     set best_miss $miss
