@@ -321,15 +321,15 @@ enable in each group was not chosen: it would add 60 gates and 60 gated
 clocks of two registers each, which the tree builder leaves without a tree,
 and a fix would have to reconnect the gate's enable as well.
 
-The cost is that the 120 spare clock pins toggle in every cycle. At about
-0.03 pJ a cycle each this is about 0.36 mW at 100 MHz in the workload window,
-under 1% of the block's power there. The flops and their ties take about
+The cost is that the 120 spare clock pins toggle in every cycle. In the
+workload window they take 0.53 mW (0.044 pJ a cycle each), about 0.8 mW with
+their share of the clock tree, or under 2% of the block's power there
+(``runs/power_breakdown.rst``). The flops and their ties take about
 9,100 um2 (120 flops of 68.9 um2 and 120 ties of 7.3 um2), about 0.4% of the
-core outside the macros and halos. The ``clk`` tree reaches 9,479 registers in
-place of 9,359, which at eight registers a leaf is at most 15 more leaf
-buffers. The flops are not dont_touch, because the tree builder and hold
-repair must reconnect their clock and scan pins; their tie cells and tie nets
-are.
+core outside the macros and halos, and at eight registers a leaf the tree
+needs at most 15 more leaf buffers for them. The flops are not dont_touch,
+because the tree builder and hold repair must reconnect their clock and scan
+pins; their tie cells and tie nets are.
 
 A metal-only change is made on the routed and filled database of the release
 that it changes, rebuilt by make from that release's commit, as release 1.1

@@ -1,5 +1,5 @@
-Where the power of release 1.1 goes
-===================================
+Where the power goes
+====================
 
 Release 2.0 must bring sign-off's ``power_mw`` from 74.2 mW to 63.0 mW or
 less in the same window of the workload run: one re-estimation pass with the
@@ -515,6 +515,110 @@ repeat reads, the read registers and collars, and the gather chain as the
 three largest. Two further banks are not in the list: ``u_residual.buffer``
 (600 flip-flops clocked in 28% of cycles, new in 14%) and the interpolator's
 delay lines (144 flip-flops, new in 35%).
+
+Release 2.0
+-----------
+
+Release 2.0 takes the changes above, by the rules of *Seixal-PCC
+specification*, section *Power*, and is laid out anew. Its power was measured
+in the same window by the power check alone on the development build of
+commit ``cc4ee06`` (run ``power_2_0``), whose sources are those of the whole
+sign-off run ``release_2_0``, and split by ``make power-breakdown``. The
+activity figures come from ``make activity`` at commit ``70f3c7a``, whose RTL
+differs from ``cc4ee06`` in the APB response gate alone (run
+``activity_2_0``), and the idle power from ``signoff/pcc_idle.toml`` on the
+layout of commit ``70f3c7a`` (run ``idle_2_0``).
+
+.. list-table:: workload window, mW, sign-off's figures
+   :header-rows: 1
+
+   * - group
+     - release 1.1 (``release_1_1_repeat``)
+     - release 2.0 (``power_2_0``)
+   * - clock network
+     - 15.46
+     - 12.47
+   * - registers
+     - 35.55
+     - 20.84
+   * - combinational
+     - 13.76
+     - 10.18
+   * - macros
+     - 9.39
+     - 1.54
+   * - total (``power_mw``)
+     - 74.17
+     - 45.03
+
+The goal of 63.0 mW is met by 18 mW. Sign-off charges the macros less than
+their Liberty energy, as *Macro accesses* explains, and more so for the
+scattered reads of release 2.0 (about 12 pJ a read against 34 to 41 pJ). At
+48.3 pJ a read and 58.9 pJ a write the window's 25,601 reads and 2,782 writes
+take 4.78 mW, against 12.04 mW for release 1.1's 69,633 reads, so the totals
+at Liberty energy would be about 48.3 mW and 76.8 mW.
+
+.. list-table:: power by unit, mW
+   :header-rows: 1
+
+   * - unit
+     - release 1.1
+     - release 2.0
+   * - (clock tree)
+     - 15.41
+     - 12.03
+   * - ``u_hub``
+     - 9.98
+     - 5.91
+   * - (top level)
+     - 6.09
+     - 5.00
+   * - lanes, four
+     - 16.58
+     - 12.40
+   * - ``u_interp``
+     - 3.55
+     - 2.42
+   * - ``u_rotator``
+     - 3.06
+     - 2.00
+   * - ``u_frame``
+     - 4.23
+     - 1.82
+
+The share of window cycles in which a flip-flop is clocked fell from 60.4% to
+25.3% (``activity_2_0``), and the share in which it takes a new value from
+29.0% to 20.7%. The read registers and collars of the macros are clocked in 2
+to 13% of the cycles, the solver's registers in 0.5%.
+
+.. list-table:: reads per macro in the window
+   :header-rows: 1
+
+   * - macros
+     - release 1.1
+     - release 2.0
+   * - composite bank 1, each of four
+     - 6,144
+     - 3,072
+   * - local bank 1, each of two
+     - 12,288
+     - 4,096
+   * - soft bank 1
+     - 20,480
+     - 5,120
+   * - local bank 0 (edge word)
+     - 1
+     - 1
+   * - all 14
+     - 69,633
+     - 25,601
+
+The idle stretch between frames, from ``b2b_end_ns`` to 1,060,000 ns, fell
+from 13.53 mW (``idle_1_1``) to 7.51 mW (``idle_2_0``).
+
+The 120 spare flip-flops of release 2.0 take 0.53 mW of the window in the
+power report of the first layout of the revision (0.044 pJ a cycle each,
+clocked in every cycle), and about 0.8 mW with their share of the tree.
 
 Open items
 ----------
