@@ -3,12 +3,13 @@ Seixal-PCC integration notes
 
 Seixal-PCC is delivered as a hard block, ``pcc``, for the modem chip's top
 level. These notes give what chip integration needs beyond the port and
-register behaviour of *Seixal-PCC interface*. This is release 1.1, built from
-commit ``74184b0`` in run ``release_1_1``: the layout of release 1.0 (commit
-``ab19b3d``, run ``signoff_third``) changed in metal and vias, with the same
-cells, places, clock tree and pins. Figures of the layout and its views are
-those of release 1.1 where the change moved them, and otherwise those of
-release 1.0, which hold for both.
+register behaviour of *Seixal-PCC interface*. This is release 2.0, built
+from commit ``cc4ee06`` in run ``release_2_0``: a new synthesis and layout of
+the release 1.1 RTL changed for lower power, which replaces release 1.0
+(commit ``ab19b3d``) and release 1.1 in the chip with the same outline, pins,
+pin order and ports and the same mean clock insertion delay. Its timing
+models differ from release 1.0's, so the chip must time with release 2.0's
+views.
 
 Placement and pins
 ------------------
@@ -132,41 +133,38 @@ Clocks and resets
 Port budgets count from the mean clock arrival at the block's registers, so
 the chip's clock tree should deliver ``clk`` and ``pclk`` to the block's clock
 pins with the latency the chip's other registers see, less the block's own
-insertion delay. The table gives that delay in the final layout, from the
-clock pin to the registers' clock pins with extracted wires. The columns
-headed "from an ideal edge" are measured as the timing models see the pin
-(with no driver and zero slew); the others come from ``make clock-report``,
-which times the pin driven by ``sg13g2_buf_4`` as the block's sign-off does
-and adds about 0.25 ns for ``clk`` at the slow corner. The macros' clock
-arrives 0.29 to 0.76 ns ahead of their registers, by design.
+insertion delay. Release 2.0 holds the mean of that delay within 0.07 ns of
+release 1.0's at every corner, so a chip balanced for release 1.0 takes it
+unchanged. The table gives the delay in the final layout, from an ideal edge
+at the clock pin (no driver, zero slew, as the timing models see the pin) to
+the registers' clock pins with extracted wires (``make clock-report``, which
+reports release 1.0's rebuilt database beside it). The macros' clock arrives
+0.66 to 0.79 ns ahead of their earliest address or write register at the slow
+corner, by design.
 
-.. list-table:: insertion delay in ns
+.. list-table:: insertion delay in ns, release 2.0 (release 1.0's mean)
    :header-rows: 1
 
    * - corner
      - ``clk`` registers, range and mean
-     - ``clk`` mean from an ideal edge
      - ``pclk`` registers, range and mean
-     - ``pclk`` mean from an ideal edge
    * - slow_1p08V_125C
-     - 3.152 to 3.439, 3.309
-     - 3.061
-     - 0.600 to 0.635, 0.624
-     - 0.441
+     - 2.606 to 3.310, 3.059 (3.062)
+     - 0.326 to 0.453, 0.374 (0.441)
    * - typ_1p20V_25C
-     - 2.034 to 2.218, 2.137
-     - 1.975
-     - 0.383 to 0.404, 0.398
-     - 0.284
+     - 1.683 to 2.122, 1.972 (1.976)
+     - 0.210 to 0.299, 0.243 (0.284)
    * - fast_1p32V_m40C
-     - 1.408 to 1.531, 1.478
-     - 1.366
-     - 0.257 to 0.270, 0.265
-     - 0.196
+     - 1.156 to 1.441, 1.354 (1.367)
+     - 0.144 to 0.206, 0.167 (0.196)
 
-``clk`` reaches 9,359 registers and ``pclk`` 88. The timing models carry the
-tree as the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of each
-clock pin, as a function of the pin's slew.
+The spread of ``clk`` is wider than release 1.0's (2.915 to 3.186 ns at the
+slow corner), because taps whose gated trees are deeper than the padding
+target stay late (*Seixal-PCC specification*, section *Power and clock*). The
+chip sees it in the ``min_clock_tree_path`` arc of ``clk``, which moved by
+-0.31 ns at the slow corner, while ``max_clock_tree_path`` moved by +0.12 ns
+(*Hand-off views*). ``clk`` reaches 9,522 registers, the 120 spare flip-flops
+among them, and ``pclk`` 88.
 
 ``rst_n`` and ``presetn`` may be asserted at any time, asynchronously, and must
 be held low for at least four cycles of both ``clk`` and ``pclk``, which is
@@ -260,10 +258,11 @@ Test
 In scan mode ``test_mode`` is 1, which bypasses the reset synchronizers, and
 ``scan_en`` selects shift. Every flip-flop is a scan flip-flop on one of ten
 chains, with ``scan_in[n]`` and ``scan_out[n]`` for chain n. In the release
-build 8,029 of the 9,447 are ``sg13g2_sdfrbp_1`` and 1,418 were upsized to
-``sg13g2_sdfrbp_2`` by the repair after clock-tree synthesis. The clock
-gates are transparent while ``scan_en`` is 1. Shift runs at up to 25 MHz on
-both clocks. The chains of the release build's final layout are:
+build 8,311 of the 9,610 are ``sg13g2_sdfrbp_1`` and 1,299 were upsized to
+``sg13g2_sdfrbp_2`` by the repairs after clock-tree synthesis; 120 of them are
+the spare flip-flops. The clock gates are transparent while ``scan_en`` is 1.
+Shift runs at up to 25 MHz on both clocks. The chains of the release build's
+final layout are:
 
 .. list-table::
    :header-rows: 1
@@ -272,14 +271,10 @@ both clocks. The chains of the release build's final layout are:
      - clock
      - flip-flops each
      - ports
-   * - 0 to 7
+   * - 0 to 8
      - ``clk``
-     - 1,040
-     - ``scan_in[7:0]``, ``scan_out[7:0]``
-   * - 8
-     - ``clk``
-     - 1,039
-     - ``scan_in[8]``, ``scan_out[8]``
+     - 1,058
+     - ``scan_in[8:0]``, ``scan_out[8:0]``
    * - 9
      - ``pclk``
      - 88
@@ -291,7 +286,7 @@ build are in its ``reports/scan_chains.txt``.
 Memory test is run from APB. Write 1 to ``BIST_CTRL`` (bit 0), poll
 ``BIST_STATUS`` until done (bit 17), and read the fail flags in bits 13 to 0,
 one a macro. All fourteen macros are tested in parallel, after any pass under
-way has ended. On the final netlist of release 1.1 a run took 10,266 cycles
+way has ended. On the final netlist of release 2.0 a run took 10,266 cycles
 of ``clk`` from the start write to the read that returned done, about 103 us
 at 100 MHz, both without delays and with the layout's delays at the slow and
 fast corners (``make bist-sim-timed``). A test pattern can inject a fault into one macro through
@@ -407,12 +402,35 @@ session of its own with only that corner loaded.
      - func, bist, shift
      - the ports' drivers and loads
 
-Release 1.1's abstract and the SDC of each mode are those of release 1.0 to
-the byte, since the change leaves every pin and the outline as they were. Its
-timing models differ from release 1.0's in the arcs of 132 pins, by at most
-17 ps (``res_tuser[1]`` at the slow corner) and mostly by under 2 ps, because
-extraction sees the new wires beside their neighbours; the chip should time
-with release 1.1's models.
+Release 2.0's abstract has release 1.0's outline, pins, pin shapes and
+obstructions; only the antenna figures of 213 pins differ, since their wires
+inside the block are new (``make compare-views``, run ``release_2_0``). Its
+timing models differ from release 1.0's in most port arcs, because every
+path to and from a port was laid out anew. In the func models the setup and
+hold constraints of the inputs move by up to 0.93 ns (``soft_tvalid`` setup)
+and 0.79 ns (``apb_pwdata[22]`` hold) at the slow corner and by up to 0.41
+and 0.35 ns at the fast corner, with medians of 0.30 and 0.28 ns at slow; the
+outputs' clock-to-output arcs move by up to 0.63 ns (``res_tuser[1]``). The
+clock-tree arcs move as the table gives. The block's own sign-off holds every
+port budget of the specification with these paths. The chip must time with
+release 2.0's models; the full list of differences, arc by arc, is the report
+of ``make compare-views``.
+
+.. list-table:: clock-tree arcs of the func models, first table entry, ns (release 1.0)
+   :header-rows: 1
+
+   * - corner
+     - ``clk`` min, max
+     - ``pclk`` min, max
+   * - slow
+     - 2.063 (2.375), 3.340 (3.216)
+     - 0.323 (0.417), 0.456 (0.455)
+   * - typ
+     - 1.327 (1.516), 2.145 (2.076)
+     - 0.207 (0.269), 0.302 (0.293)
+   * - fast
+     - 0.924 (1.051), 1.459 (1.436)
+     - 0.142 (0.187), 0.209 (0.202)
 
 The kit has one RC corner: its OpenRCX rules hold a single, nominal model.
 The SPEF and every timing model therefore use nominal wires, and the slow and
@@ -422,7 +440,7 @@ The models' constraints and delays are referred to the clock pin, while the
 port budgets count from the mean register arrival. With the chip's registers
 clocked at that arrival (the "ideal edge" columns of *Clocks and resets*),
 the ports read back, an input and an output of each interface, meet their
-budgets at every corner with at least 2.21 ns of setup and 0.14 ns of hold
+budgets at every corner with at least 1.59 ns of setup and 0.10 ns of hold
 to spare in the release build. Because the models drop the crossing bounds,
 the APB inputs carry setup and hold arcs to ``clk`` as well as to ``pclk``;
 the chip must treat ``clk`` and ``pclk`` as asynchronous at these ports, as

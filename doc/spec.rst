@@ -446,6 +446,8 @@ residual buffer. The count at each LANES tried:
 Four lanes, the smallest count allowed, is nearest 31,000, so LANES = 4. The
 solver is kept at one complex multiply-accumulate a cycle, because a slower
 solver would push the four-lane pass past 30,000 cycles.
+Release 2.0, synthesized with every module's borders kept and with the bank
+gates of *Power*, counts 54,180 logic cells at four lanes.
 
 Unit boundaries
 ~~~~~~~~~~~~~~~
@@ -772,8 +774,10 @@ also hold flip-flops.
 Test
 ----
 
-Every flip-flop is a scan flip-flop (``sg13g2_sdfrbp_1``, or ``sg13g2_sdfrbp_2``
-where repair sizes it up) on one of ten chains,
+Every flip-flop, the spare flip-flops of *Seixal-PCC integration notes*,
+section *Metal-only changes*, included, is a scan flip-flop
+(``sg13g2_sdfrbp_1``, or ``sg13g2_sdfrbp_2`` where repair sizes it up) on one
+of ten chains,
 nine on ``clk`` and one on ``pclk``, with ports ``scan_in[9:0]`` and
 ``scan_out[9:0]``. The scan ports are declared in the RTL, with ``scan_out``
 tied low there; scan is inserted after the floorplan and stitched by location
