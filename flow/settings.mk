@@ -141,7 +141,9 @@ export SETUP_SLACK_MARGIN = 0.3
 export MIN_CLOCK_LAYER = Metal3
 export LAYER_ADJUSTMENTS = Metal2=0.65 Metal3=0.5 Metal4=0.15 Metal5=0.15 TopMetal1=0.15
 export ANTENNA_CELL = sg13g2_antennanp
-export ANTENNA_MARGIN = 10
+# sign-off's antenna check counts each layer's area from the pin up and read
+# 232 where the router's read 197 on a macro input, so the repair aims 30% under
+export ANTENNA_MARGIN = 30
 
 # decap, fill and the final layout; the kit gives no decap capacitance, so
 # it is taken from the gate area of each cell (pF, and pF in total)

@@ -139,9 +139,18 @@ foreach inst [$block getInsts] {
 if {$open >= 10} {
     fail supplies "$open supply pins are open in all"
 }
-# global placement leaves cells off their rows, so a legalized copy is checked
+# global placement leaves cells off their rows, so a legalized copy is
+# checked, without the placement's blockages and regions
 foreach blockage [$block getBlockages] {
     odb::dbBlockage_destroy $blockage
+}
+foreach group [$block getGroups] {
+    foreach inst [$group getInsts] {
+        $group removeInst $inst
+    }
+}
+foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
 }
 if {[catch {detailed_placement} result]} {
     fail supplies "the placement could not be legalized for the check: $result"
