@@ -18,7 +18,7 @@ foreach entry $::env(REGION_BUDGETS) {
 # the registers of the bus clock stand at the west end of the channel, beside
 # their port, so that its tree stays as short as release 1.0's
 # the channel's edge rows are left out, since the macros' read registers
-# stand there and the legalizer moves other cells out of a region
+# stand there
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 lassign [dict get $regions channel_west] west_x1 west_y1 west_x2 west_y2
 set west_x2 [expr {$west_x1 + round($::env(BUS_CLOCK_REACH) * $unit)}]
@@ -73,6 +73,14 @@ foreach macro [macro_instances $block] {
 puts "global_place: [llength $held] read registers held at the macro pins"
 
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
+
+# the region guides global placement alone: left in, it would make every later
+# legalization move other cells, the spare groups and read registers among
+# them, out of it
+foreach inst [$west_group getInsts] {
+    $west_group removeInst $inst
+}
+odb::dbRegion_destroy $west_region
 
 foreach inst $held {
     $inst setPlacementStatus PLACED
