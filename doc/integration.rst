@@ -245,10 +245,10 @@ block's drop is analysed.
 
 The specification limits the static drop to 1.6% of the supply at the
 workload's power (2% at 1.25 times that power). At the whole sign-off of run
-``signoff_third`` the block's own drop, from the taps to the cells, was
-0.502% (6.0 mV) at 74.2 mW over back-to-back passes at the typical corner,
-and 0.545% (6.5 mV) at 77.7 mW with BIST running. The block thus takes about
-a third of the budget. The
+``release_2_0`` the block's own drop, from the taps to the cells, was
+0.361% (4.3 mV) at 45.0 mW over back-to-back passes at the typical corner
+(release 1.0 and 1.1: 0.502% at 74.2 mW), and 0.538% (6.5 mV) at 75.5 mW with BIST running. The block thus takes under a
+third of the budget. The
 chip's drop down to the taps adds to it, so a chip that holds the whole path
 to the same 1.6% leaves its own grid 1.0% of the supply (12 mV at 1.20 V).
 

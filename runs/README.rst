@@ -197,6 +197,41 @@ file named in the first column.
      - 0 in the main decks; LVS clean
      - 58,516
      - 4,262 x 1,051
+   * - clock_insertion (seven layouts of release 2.0)
+     - 4
+     - final GDS in the development build, clock report against release 1.0
+       at each corner; gates made single-level, the bus clock's registers
+       held west, the taps padded to a target
+     - +0.58 to +1.08 (after the tree)
+     - 
+     - +0.10 (fast, after the tree)
+     - 
+     - 
+     - 54,180
+     - 4,262 x 1,051
+   * - release_2_0
+     - 4
+     - whole sign-off of release 2.0 from a clean checkout of ``cc4ee06``,
+       SIGNOFF FAIL on one antenna net, frozen and equivalence passed; the
+       spare check failed on three spread groups
+     - +1.297
+     - 0.0
+     - +0.095 (fast)
+     - 
+     - 0 in the main decks; LVS clean
+     - 54,180
+     - 4,262 x 1,051
+   * - dev_fix (``release_2_0``)
+     - 4
+     - the layout of ``bf52220`` in the development build, with the antenna
+       and spare fixes, and the sign-off checks that they can move
+     - see README
+     - 
+     - see README
+     - 
+     - 
+     - 54,180
+     - 4,262 x 1,051
 
 Three records cover runs on the release build that are not flow runs and
 have no row: ``views_readback`` (the hand-off views, their read-back and the
@@ -211,4 +246,10 @@ cause and the change that brought it within its budget. ``kept_borders`` records
 synthesis with kept module borders and border times, the trial of a one-line
 change with and without them, the cost against flat synthesis, and the setup
 miss after placement with its cause, the settings tried and the change to the
-lane's accumulator that would close it.
+lane's accumulator that would close it, with its repeat on the release 2.0
+RTL. ``power_breakdown`` records the power of release 1.1 by group, unit,
+register bank and macro, and that of release 2.0 against it (runs
+``activity_1_1``, ``idle_1_1``, ``power_2_0``, ``activity_2_0`` and
+``idle_2_0``). ``clock_insertion`` records the layouts that held release
+2.0's clock insertion to release 1.0's, and ``release_2_0`` the whole sign-off
+of release 2.0 and the fixes that followed it.
