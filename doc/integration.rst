@@ -340,9 +340,9 @@ without them). The top level's own gates, which hold the unit gates' enables,
 were rebuilt, and two cells of the interpolator were drawn anew, so a later
 change should expect those two units to differ (``runs/kept_borders.rst``).
 
-Release 1.1 differs from release 1.0 in Metal1 to Metal5 and Via1 to Via4
-alone; the cells, wells, Activ, GatPoly, the implants, Cont, TopVia1 and
-TopMetal1 are those of release 1.0 (``make mask-list``).
+Release 1.1 differed from release 1.0 in Metal1 to Metal5 and Via1 to Via4
+alone (its ``make mask-list``). Release 2.0 is a new mask set from the wells
+up.
 
 Hand-off views
 --------------
