@@ -348,7 +348,7 @@ specification's *Power* section, the RTL and the clock tree script (the rest).
        read the cycle before, collars while the memory test runs, idle lanes
        hold their operands, the accumulators' gate is closed in the
        cancellation sweep, and no isolation enters the accumulate loop
-     - ``power_breakdown``, by group, unit and gate; ``release_2_0``
+     - ``power_breakdown``, by group, unit and gate; ``release_2_0`` and ``release_2_0_signoff``
    * - a new tree moves the insertion delay that the chip balances against,
        by 0.1 to 0.5 ns with another gate level
      - serious
@@ -356,7 +356,7 @@ specification's *Power* section, the RTL and the clock tree script (the rest).
        is nested; the tree holds the mean insertion of each clock within
        0.07 ns of release 1.0's at every corner, and the views are compared
        with release 1.0's
-     - ``make clock-report`` in ``release_2_0``; the views' comparison
+     - ``make clock-report`` in ``release_2_0`` and ``release_2_0_signoff``; the views' comparison
    * - after a change to the register unit the times at the other units'
        borders move, and synthesis with kept borders rebuilds them
      - serious
@@ -368,7 +368,7 @@ specification's *Power* section, the RTL and the clock tree script (the rest).
      - minor
      - both outcomes are stated, and the ``[power]`` section is that of
        release 1.1
-     - ``release_2_0``; the configuration compared with release 1.1's
+     - ``release_2_0`` and ``release_2_0_signoff``; the configuration compared with release 1.1's
    * - the APB response register's gate opened while the core was in reset, so
        a ``clk`` reset after the acknowledge overwrote the response that
        ``pclk`` was about to return
@@ -382,7 +382,7 @@ specification's *Power* section, the RTL and the clock tree script (the rest).
      - minor
      - the specification and the integration notes give the spread and the
        arcs that moved; the mean stays within its bound
-     - ``release_2_0``, clock report and views' comparison
+     - ``release_2_0`` and ``release_2_0_signoff``, clock report and views' comparison
    * - the spare flip-flops' clock pins cost about 0.53 mW in the window
        (0.044 pJ a cycle each), not the 0.36 mW stated, and about 0.8 mW with
        their share of the tree

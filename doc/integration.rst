@@ -3,13 +3,13 @@ Seixal-PCC integration notes
 
 Seixal-PCC is delivered as a hard block, ``pcc``, for the modem chip's top
 level. These notes give what chip integration needs beyond the port and
-register behaviour of *Seixal-PCC interface*. This is release 2.0, built
-from commit ``cc4ee06`` in run ``release_2_0``: a new synthesis and layout of
-the release 1.1 RTL changed for lower power, which replaces release 1.0
-(commit ``ab19b3d``) and release 1.1 in the chip with the same outline, pins,
-pin order and ports and the same mean clock insertion delay. Its timing
-models differ from release 1.0's, so the chip must time with release 2.0's
-views.
+register behaviour of *Seixal-PCC interface*. This is release 2.0, built from
+commit ``165b0bd`` and signed off in run ``release_2_0_signoff``: a new
+synthesis and layout of the release 1.1 RTL changed for lower power, which
+replaces release 1.0 (commit ``ab19b3d``) and release 1.1 in the chip with the
+same outline, pins, pin order and ports and the same mean clock insertion
+delay. Its timing models differ from release 1.0's, so the chip must time with
+release 2.0's views.
 
 Placement and pins
 ------------------
@@ -139,7 +139,7 @@ unchanged. The table gives the delay in the final layout, from an ideal edge
 at the clock pin (no driver, zero slew, as the timing models see the pin) to
 the registers' clock pins with extracted wires (``make clock-report``, which
 reports release 1.0's rebuilt database beside it). The macros' clock arrives
-0.66 to 0.79 ns ahead of their earliest address or write register at the slow
+0.71 to 0.87 ns ahead of their earliest address or write register at the slow
 corner, by design.
 
 .. list-table:: insertion delay in ns, release 2.0 (release 1.0's mean)
@@ -149,20 +149,20 @@ corner, by design.
      - ``clk`` registers, range and mean
      - ``pclk`` registers, range and mean
    * - slow_1p08V_125C
-     - 2.606 to 3.310, 3.059 (3.062)
-     - 0.326 to 0.453, 0.374 (0.441)
+     - 2.846 to 3.311, 3.070 (3.062)
+     - 0.398 to 0.406, 0.404 (0.441)
    * - typ_1p20V_25C
-     - 1.683 to 2.122, 1.972 (1.976)
-     - 0.210 to 0.299, 0.243 (0.284)
+     - 1.821 to 2.120, 1.976 (1.976)
+     - 0.253 to 0.258, 0.256 (0.284)
    * - fast_1p32V_m40C
-     - 1.156 to 1.441, 1.354 (1.367)
-     - 0.144 to 0.206, 0.167 (0.196)
+     - 1.242 to 1.448, 1.355 (1.367)
+     - 0.173 to 0.177, 0.175 (0.196)
 
 The spread of ``clk`` is wider than release 1.0's (2.915 to 3.186 ns at the
 slow corner), because taps whose gated trees are deeper than the padding
 target stay late (*Seixal-PCC specification*, section *Power and clock*). The
 chip sees it in the ``min_clock_tree_path`` arc of ``clk``, which moved by
--0.31 ns at the slow corner, while ``max_clock_tree_path`` moved by +0.12 ns
+-0.35 ns at the slow corner, while ``max_clock_tree_path`` moved by +0.12 ns
 (*Hand-off views*). ``clk`` reaches 9,522 registers, the 120 spare flip-flops
 among them, and ``pclk`` 88.
 
@@ -245,12 +245,12 @@ block's drop is analysed.
 
 The specification limits the static drop to 1.6% of the supply at the
 workload's power (2% at 1.25 times that power). At the whole sign-off of run
-``release_2_0`` the block's own drop, from the taps to the cells, was
-0.361% (4.3 mV) at 45.0 mW over back-to-back passes at the typical corner
-(release 1.0 and 1.1: 0.502% at 74.2 mW), and 0.538% (6.5 mV) at 75.5 mW with BIST running. The block thus takes under a
-third of the budget. The
-chip's drop down to the taps adds to it, so a chip that holds the whole path
-to the same 1.6% leaves its own grid 1.0% of the supply (12 mV at 1.20 V).
+``release_2_0_signoff`` the block's own drop, from the taps to the cells, was
+0.350% (4.2 mV) at 44.6 mW over back-to-back passes at the typical corner
+(release 1.0 and 1.1: 0.502% at 74.2 mW), and 0.537% (6.5 mV) at 75.2 mW with
+BIST running. The block thus takes under a third of the budget. The chip's
+drop down to the taps adds to it, so a chip that holds the whole path to the
+same 1.6% leaves its own grid 1.0% of the supply (12 mV at 1.20 V).
 
 Test
 ----
@@ -403,18 +403,19 @@ session of its own with only that corner loaded.
      - the ports' drivers and loads
 
 Release 2.0's abstract has release 1.0's outline, pins, pin shapes and
-obstructions; only the antenna figures of 213 pins differ, since their wires
-inside the block are new (``make compare-views``, run ``release_2_0``). Its
-timing models differ from release 1.0's in most port arcs, because every
-path to and from a port was laid out anew. In the func models the setup and
-hold constraints of the inputs move by up to 0.93 ns (``soft_tvalid`` setup)
-and 0.79 ns (``apb_pwdata[22]`` hold) at the slow corner and by up to 0.41
-and 0.35 ns at the fast corner, with medians of 0.30 and 0.28 ns at slow; the
-outputs' clock-to-output arcs move by up to 0.63 ns (``res_tuser[1]``). The
-clock-tree arcs move as the table gives. The block's own sign-off holds every
-port budget of the specification with these paths. The chip must time with
-release 2.0's models; the full list of differences, arc by arc, is the report
-of ``make compare-views``.
+obstructions; only the antenna figures of 202 pins differ, since their wires
+inside the block are new (``make compare-views``, run
+``release_2_0_signoff``). Its timing models differ from release 1.0's in most
+port arcs, because every path to and from a port was laid out anew. In the
+func models the setup and hold constraints of the inputs move by up to 1.23 ns
+(``soft_tvalid`` setup) and 0.61 ns (``scan_in[2]`` hold, 0.48 ns for
+``comp_tlast`` among the functional inputs) at the slow corner and by up to
+0.50 and 0.30 ns at the fast corner, with medians of 0.21 and 0.20 ns at slow;
+the outputs' clock-to-output arcs move by up to 0.62 ns (``res_tuser[1]``).
+The clock-tree arcs move as the table gives. The block's own sign-off holds
+every port budget of the specification with these paths. The chip must time
+with release 2.0's models; the full list of differences, arc by arc, is the
+report of ``make compare-views``.
 
 .. list-table:: clock-tree arcs of the func models, first table entry, ns (release 1.0)
    :header-rows: 1
@@ -423,14 +424,14 @@ of ``make compare-views``.
      - ``clk`` min, max
      - ``pclk`` min, max
    * - slow
-     - 2.063 (2.375), 3.340 (3.216)
-     - 0.323 (0.417), 0.456 (0.455)
+     - 2.021 (2.375), 3.340 (3.216)
+     - 0.394 (0.417), 0.410 (0.455)
    * - typ
-     - 1.327 (1.516), 2.145 (2.076)
-     - 0.207 (0.269), 0.302 (0.293)
+     - 1.296 (1.516), 2.142 (2.076)
+     - 0.250 (0.269), 0.261 (0.293)
    * - fast
-     - 0.924 (1.051), 1.459 (1.436)
-     - 0.142 (0.187), 0.209 (0.202)
+     - 0.901 (1.051), 1.464 (1.436)
+     - 0.170 (0.187), 0.179 (0.202)
 
 The kit has one RC corner: its OpenRCX rules hold a single, nominal model.
 The SPEF and every timing model therefore use nominal wires, and the slow and

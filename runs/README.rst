@@ -232,6 +232,18 @@ file named in the first column.
      - 
      - 54,180
      - 4,262 x 1,051
+   * - release_2_0_signoff (``release_2_0``)
+     - 4
+     - whole sign-off of release 2.0 from a clean checkout of ``165b0bd``,
+       SIGNOFF PASS, and ``--release`` SIGNOFF PASS; every own check passed;
+       DRC with the kit's extra rules clean
+     - +1.197
+     - 0.0
+     - +0.089 (fast)
+     - 
+     - 0 in the main and extra decks; LVS clean
+     - 54,180
+     - 4,262 x 1,051
 
 Three records cover runs on the release build that are not flow runs and
 have no row: ``views_readback`` (the hand-off views, their read-back and the
@@ -251,5 +263,7 @@ RTL. ``power_breakdown`` records the power of release 1.1 by group, unit,
 register bank and macro, and that of release 2.0 against it (runs
 ``activity_1_1``, ``idle_1_1``, ``power_2_0``, ``activity_2_0`` and
 ``idle_2_0``). ``clock_insertion`` records the layouts that held release
-2.0's clock insertion to release 1.0's, and ``release_2_0`` the whole sign-off
-of release 2.0 and the fixes that followed it.
+2.0's clock insertion to release 1.0's, and ``release_2_0`` the first whole
+sign-off of release 2.0, the fixes that followed it, and the whole sign-off
+and release run that passed (``release_2_0_signoff``, with the extra-rules DRC
+and the idle power ``idle_2_0_signoff`` on its layout).

@@ -92,6 +92,12 @@ take one pad for each group of at most eight.
      - -0.003 / -0.004 / -0.013
      - -0.067 / -0.041 / -0.029
      - see ``release_2_0``
+   * - ``release_2_0_signoff``
+     - ``165b0bd``, the region taken out after global placement, from a
+       clean checkout
+     - +0.008 / +0.000 / -0.012
+     - -0.037 / -0.028 / -0.021
+     - 0.465
 
 Sign-off's timing holds with the spread that the late taps leave: after the
 tree's repair the slow corner kept 0.58 to 1.08 ns of setup slack and the
@@ -102,14 +108,16 @@ notes*, section *Hand-off views*).
 What failed or was not checked
 ------------------------------
 
-* ``pclk`` ends 0.067 ns early at the slow corner in the last run, within its
-  bound by 3 ps. A root pad is the only way the flow moves it, and the next
-  larger step would pass the reference.
+* ``pclk`` ended 0.067 ns early at the slow corner in ``insertion_port_pads``,
+  within its bound by 3 ps; with the region taken out after global placement
+  it ends 0.037 ns early in the layout that was signed off. A root pad is the
+  only way the flow moves it, and the next larger step would pass the
+  reference.
 * The margin of 0.08 ns rests on three layouts of the present sources. A
   change that moves the tree's estimate against its extraction needs it
   measured again.
-* The spread of ``clk`` rose from 0.27 ns in release 1.0 to about 0.6 ns at
-  the slow corner, and more hold buffers were needed. Shallower trees behind
+* The spread of ``clk`` rose from 0.27 ns in release 1.0 to 0.47 to 0.98 ns
+  at the slow corner in these layouts, and more hold buffers were needed. Shallower trees behind
   the largest gates (the solver's correlation store has 1,600 registers
   behind one) would lower both; this was not tried.
 * The ``insertion_*`` runs were not taken through sign-off; the figures of

@@ -616,6 +616,13 @@ to 13% of the cycles, the solver's registers in 0.5%.
 The idle stretch between frames, from ``b2b_end_ns`` to 1,060,000 ns, fell
 from 13.53 mW (``idle_1_1``) to 7.51 mW (``idle_2_0``).
 
+The layout that was signed off (commit ``165b0bd``, run
+``release_2_0_signoff``) differs from that of ``cc4ee06`` in its placement
+and antenna repair only. Its window drew 44.63 mW (clock network 12.13,
+registers 20.87, combinational 10.10, macros 1.54, leakage 0.04 mW, by
+``make power-breakdown``), and the idle stretch 7.08 mW
+(``idle_2_0_signoff``).
+
 The 120 spare flip-flops of release 2.0 take 0.53 mW of the window in the
 power report of the first layout of the revision (0.044 pJ a cycle each,
 clocked in every cycle), and about 0.8 mW with their share of the tree.

@@ -1,15 +1,20 @@
 Release 2.0, whole sign-off
 ===========================
 
+Release 2.0 is signed off by run ``release_2_0_signoff``, at commit
+``165b0bd``, in which ``make signoff`` from a clean checkout and ``signoff
+run --release`` both ended ``SIGNOFF PASS``. The first whole run, at commit
+``cc4ee06``, failed on one antenna net, and its causes and fixes come first.
+
+First run, at ``cc4ee06``
+-------------------------
+
 A clean clone of commit ``cc4ee06`` with an empty build folder ran ``make
 signoff SIGNOFF_FLAGS=--record`` with eight threads: synthesis with kept
 module borders, the layout, GDS and hand-off views, release 1.0 rebuilt from
 its commit for the pins, the clock references and the views' comparison, the
 whole sign-off and the project's own checks (run ``release_2_0``). The
 sign-off took about 50 minutes of the run's 102.
-
-Verdict
--------
 
 The sign-off ended ``SIGNOFF FAIL``: 29 checks passed, one failed, and
 ``rebuilt``, ``levels``, ``faults`` and ``record`` had nothing to judge
@@ -42,8 +47,7 @@ trial, and BIST passed on the final netlist without and with the layout's
 delays (10,266 cycles, every flag as expected). With BIST activity the power
 was 75.47 mW and the static drop 0.538% (6.5 mV, ``make bist-ir``).
 
-Figures
--------
+The figures of release 1.1 and of this run:
 
 .. list-table::
    :header-rows: 1
@@ -79,8 +83,7 @@ Figures
      - 0.441 (release 1.0)
      - 0.374
 
-Causes and fixes
-----------------
+Its causes and fixes follow.
 
 The antenna: sign-off's check adds each layer's area from the pin up and
 read 232.38 on a BIST address input of the macro at the west end, where the
@@ -101,20 +104,112 @@ legalizer, which the check runs on a copy of the global placement, could not
 place the region's cells. The copy now drops the placement's regions with its
 blockages (commit ``5c1fb84``); ``make ci-flow-bad`` still fails, as it must.
 
-What was not run
-----------------
+The layout of commit ``bf52220`` was first built in the development build
+and checked there by every sign-off check that a layout change can move but
+DRC and LVS (run ``dev_fix``). All 22 passed, at 44.63 mW, as did the spare
+check and the clock report.
 
-The layout of commit ``bf52220`` was built in the development build and
-checked there by every sign-off check that a layout change can move but DRC
-and LVS (run ``dev_fix``). All 22 passed, antenna, routing, equivalence,
-frozen, slack, clocks, electrical, gate simulation, power (44.63 mW) and IR
-(0.350%) among them; the goals check could judge only the power and cell
-goals, since the bench was not in that run. The spare check and the clock
-report passed on the same layout (``clk`` +0.008, +0.000 and -0.012 ns,
-``pclk`` -0.037, -0.028 and -0.021 ns against release 1.0's means).
+Whole sign-off at ``165b0bd``
+-----------------------------
 
-The whole sign-off has not been repeated from a clean checkout at commit
-``bf52220``, and neither have DRC and LVS of its GDS or ``signoff run
---release``. DRC with the kit's extra rules was started on the first layout of
-release 2.0 and stopped when the layout changed, so it has not been run on
-release 2.0.
+A clean clone of commit ``165b0bd``, whose RTL, flow and scripts are those
+of ``bf52220`` (documents, records and comments in two test inputs
+differ), with an empty build folder, ran ``make signoff
+SIGNOFF_FLAGS=--record`` with eight threads and an empty environment but for
+the kit's, the flow's and Python's paths (run ``release_2_0_signoff``, 86
+minutes). The layout is the one of ``dev_fix``, to the figure. Every check
+passed::
+
+    PASS  antenna      1 of 1 items passed, 431 s
+    PASS  equiv        6 of 6 items passed, 311 s
+    PASS  frozen       4 of 4 items passed, 419 s
+    PASS  slack        63 of 63 items passed, 1138 s
+    PASS  drc          3 of 3 items passed, 2398 s
+    PASS  lvs          10 of 10 items passed, 2512 s
+    PASS  goals        4 of 4 items passed, 0 s
+    SIGNOFF PASS pcc: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The project's own checks on the same database all passed: floorplan,
+spares, density, clock report, scan shift, four-state reset, the mutant
+proofs and the drop with BIST activity::
+
+    check flops: pass every group holds at least 2 scan flops on clk and a chain; 0 used, the other 120 tied
+    check reach: pass every region holds a group, and every cell lies within 200 um of one
+    check clock: pass mean clk slow: 3.070 ns against 3.062 ns of release 1.0, +0.008 ns, bound 0.070 ns
+    check clock: pass mean pclk slow: 0.404 ns against 0.441 ns of release 1.0, -0.037 ns, bound 0.070 ns
+    SCAN PASS 10 chains
+    XSIM PASS 64 cycles after reset, no control output unknown
+
+The hand-off views read back, the abstract routed in its trial, and BIST
+passed on the final netlist without and with the layout's delays (10,266
+cycles, every flag as expected). With BIST activity the power was 75.17 mW
+and the static drop 0.537% (6.5 mV, ``make bist-ir``).
+
+``signoff run signoff/pcc.toml --release`` then ran in the same clone on the
+same build, with the recorded figures in the working tree (44 minutes)::
+
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS pcc: 31 passed; not applicable: rebuilt, levels, faults
+
+DRC with the kit's extra rules ran on the run's GDS beside it
+(``signoff run signoff/pcc_extra.toml --only drc``, 100 minutes): 862 rules,
+no marker. The power between frames, by ``signoff/pcc_idle.toml``, was
+7.08 mW (run ``idle_2_0_signoff``).
+
+CI passed from another clean clone of ``165b0bd`` with an empty HOME, by
+``.ci/run`` on its default eight threads, in 16 minutes 11 seconds: the
+function checks 746 s, the flow through global placement 110 s, the
+equivalence proof 15 s, the early sign-off 83 s and the floorplan check 14 s.
+Sign-off's lock check had no lock to compare with in that clone and said so.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``release_2_0`` (``cc4ee06``)
+     - ``release_2_0_signoff`` (``165b0bd``)
+   * - verdict
+     - SIGNOFF FAIL (antenna)
+     - SIGNOFF PASS
+   * - ``power_mw``
+     - 45.03
+     - 44.63
+   * - setup WNS, slow, func and bist
+     - +1.297
+     - +1.197
+   * - hold WNS, fast
+     - +0.095
+     - +0.089
+   * - setup WNS, shift, slow
+     - +27.308
+     - +26.887
+   * - placed cells, utilization of sign-off
+     - 78,922, 74.1%
+     - 78,251, 73.8%
+   * - wire length, m
+     - 4.92
+     - 4.69
+   * - static IR drop at the workload's power
+     - 0.361%
+     - 0.350% (4.2 mV)
+   * - spare check
+     - failed, three groups spread
+     - passed, 1,320 spares, 1.69% of cells
+   * - ``clk`` mean against release 1.0, slow, typ, fast
+     - -0.003, -0.004, -0.013
+     - +0.008, +0.000, -0.012
+   * - ``pclk`` mean against release 1.0, slow, typ, fast
+     - -0.067, -0.041, -0.029
+     - -0.037, -0.028, -0.021
+   * - ``clk`` spread at the registers, slow
+     - about 0.7
+     - 0.465 (2.846 to 3.311)
+
+Sign-off's notes that bear on what was proved: equivalence compares with
+``scan_en`` and ``test_mode`` at 0 and leaves the scan outputs out; its
+``rtl`` check of the reference against the RTL rests 546 of 30,721 compare
+points (lane partial products) on 20,000 random cycles rather than a proof;
+crossings checks structure only; DRC treats the SRAM macros as black boxes
+and does not check density, which ``make check-density`` covers; activity for
+power comes from a run without cell delays. The testbench's twelve runs took
+52 s, over the 40 s that sign-off's note asks for.
