@@ -162,6 +162,12 @@ function checks 746 s, the flow through global placement 110 s, the
 equivalence proof 15 s, the early sign-off 83 s and the floorplan check 14 s.
 Sign-off's lock check had no lock to compare with in that clone and said so.
 
+The earlier releases still build from their commits in the same clone as
+the whole run: the run itself built release 1.0's final GDS and views from
+commit ``ab19b3d`` for its references, and ``make release-1.1`` then built
+release 1.1's final GDS from commit ``dc2cb36`` in 13 minutes. Neither was
+signed off again.
+
 .. list-table::
    :header-rows: 1
 
