@@ -5,6 +5,9 @@ SYNTH = $(SYNTH_TOOL) tools/synth.tcl
 SYNTH_VERSION = $(SYNTH_TOOL) --version
 # number and source sum as README.rst lists them, such as "0.19.0 (source 058d8684d804)"
 SYNTH_RELEASE_VERSION = $(SYNTH_TOOL) --version | sed -n 's/^[^ ]* \([^ ]*\) source=\([^ ]*\).*/\1 (source \2)/p'
+# gatesyn lets an SDC source files only below its own folder or DESIGN_DIR, so
+# constraints in a subfolder name the project's root
+SYNTH_SDC_ROOT = DESIGN_DIR=$(CURDIR)
 
 # place and route
 PNR_TOOL ?= laypnr
