@@ -248,3 +248,4 @@ include flow/handoff.mk
 include flow/density.mk
 include flow/mutants.mk
 include flow/power.mk
+include flow/grade.mk

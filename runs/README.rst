@@ -244,6 +244,17 @@ file named in the first column.
      - 0 in the main and extra decks; LVS clean
      - 54,180
      - 4,262 x 1,051
+   * - trial_125
+     - 4
+     - global route, ``clk`` at 8 ns in func and bist, on the RTL and flow of
+       ``3d35f91`` with the grade's constraint files
+     - +0.211 (global route estimate, func and bist)
+     - 0.0
+     - +0.100 (fast)
+     - 2 edges over adjusted capacity
+     - not run
+     - 55,262
+     - 4,262 x 1,051
 
 Three records cover runs on the release build that are not flow runs and
 have no row: ``views_readback`` (the hand-off views, their read-back and the
