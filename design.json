@@ -59,17 +59,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=reset_clk",
-      "+test=reset_apb",
-      "+test=backpressure",
+      "+test=reset_clk +pclk_ns=23 +pclk_phase_ns=7.9",
+      "+test=reset_apb +pclk_ns=21 +pclk_phase_ns=3.3",
+      "+test=backpressure +pclk_ns=41 +pclk_phase_ns=3.3",
       "+test=bist",
-      "+test=params",
-      "+test=soft",
-      "+test=edges",
-      "+test=floor",
-      "+test=framing",
-      "+test=solver",
-      "+test=counters"
+      "+test=params +pclk_ns=21 +pclk_phase_ns=7.9",
+      "+test=soft +pclk_ns=41 +pclk_phase_ns=7.9",
+      "+test=edges +pclk_ns=41 +pclk_phase_ns=3.3",
+      "+test=floor +pclk_ns=41 +pclk_phase_ns=7.9",
+      "+test=framing +pclk_ns=41 +pclk_phase_ns=3.3",
+      "+test=solver +pclk_ns=41 +pclk_phase_ns=7.9",
+      "+test=counters +pclk_ns=23 +pclk_phase_ns=3.3"
     ]
   },
   "spec": "doc/spec.rst",

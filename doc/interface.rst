@@ -418,6 +418,40 @@ to two ``clk`` cycles later and its count is lost. A read that completes with
 ``apb_pslverr`` high, because the ``clk`` domain is in reset, reaches no
 counter and restarts nothing.
 
+Counter timing
+~~~~~~~~~~~~~~
+
+The request of an access reaches the ``clk`` side through a two-flop
+synchronizer. When both flops resolve at once, as they do in simulation, the
+serving cycle ends at the third rising edge of ``clk`` after the rising edge of
+``pclk`` that ends the access's setup phase (the first ``pclk`` edge at which
+``apb_psel`` is high). In silicon it can end one edge later. These figures hold
+at any ratio and phase of the two clocks.
+
+Each event belongs to the ``clk`` cycle that ends a fixed number of rising
+edges after its cause. A read served in that cycle leaves the event in the
+counter; a read served one cycle later returns it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - counter
+     - cause
+     - edges from the cause
+   * - ``CNT_TLAST``
+     - the edge that transfers a beat with a misplaced tlast, or a last beat
+       without tlast
+     - 2
+   * - ``CNT_FRAMES``
+     - the edge that transfers the beat completing a pair for a swap
+     - 2
+   * - ``CNT_SOFT_DROP`` (at a swap), ``CNT_FRAME_DROP``, ``CNT_STALL``
+     - the edge that transfers the beat that completes the fill buffer
+     - 3
+   * - ``CNT_EDGE`` (pass 0, frame parameters at reset)
+     - the end of the cycle to which the swap's ``CNT_FRAMES`` event belongs
+     - 12,569
+
 Frame parameters
 ~~~~~~~~~~~~~~~~
 
