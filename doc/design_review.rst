@@ -8,7 +8,8 @@ boundaries and corners, the clock and power plans, and the design's own
 hazards), recomputed its budgets, and kept only the faults that a failing case
 showed. The plan was read three times before and during implementation, the
 metal-only change of release 1.1 before it was made and again once it was
-written, and the base-layer revision of release 2.0 before it was made.
+written, the base-layer revision of release 2.0 before it was made, and the
+125 MHz grade before its RTL changes.
 
 Each row is a fault with its failing case, its severity, the fix that was made
 and the test or run that covers it. Runs named ``test=...`` are runs of the
@@ -396,3 +397,62 @@ specification's *Power* section, the RTL and the clock tree script (the rest).
      - the power record gives the reads' energy at the Liberty's 48.3 pJ a
        read beside sign-off's figure
      - ``power_breakdown``
+
+Review of the 125 MHz grade (release 3.0)
+-----------------------------------------
+
+The grade (release 2.0's function with ``clk`` at 8 ns, the outside delays and
+every cycle figure unchanged, the same outline and pins) was read once against
+the requirements, the plan and the release 2.0 sources and run records. Rows
+that name the grade's layout stay open until that layout is built; run
+``trial_125`` (``runs/trial_125.rst``) is a placed trial of the present RTL at
+8 ns through global route, not a sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - one stage added in the correlation path moves the counters run's aim
+       at the edge event, 12,569 cycles after the swap; one in the solver's
+       row loop adds 40 cycles to each pass and cuts the decoder's budget of
+       9,114 cycles by 30; a new ``ID`` fails its check
+     - serious
+     - the grade keeps every cycle figure, observed latency and ``ID``; a
+       stage that would move one goes through the specification and a bench
+       change of its own first. The testbench holds these figures once, in
+       one table that names their sections, and the workload run fails when
+       the passes leave less than the stated budget
+     - ``bench_ratio``: the testbench passes at 8 ns on the present RTL
+       (``signoff/pcc_125.toml``); open: the twelve runs at 8 ns on the
+       grade's RTL
+   * - every port path loses 2 ns, and ``comp_tready`` and ``loc_tready``
+       hang on the core reset from the west end, about 2 mm away
+     - serious
+     - port paths are a binding class of the plan; the reset reaches each
+       stream interface from a register beside its pins, asserted
+       asynchronously, and the reset runs show whether its release moves
+     - ``trial_125``: port class +0.341 ns at the global route's estimate,
+       ``comp_tready`` from the core reset the worst; open: sign-off's port
+       slack on the grade's layout and the reset runs on its RTL
+   * - the lanes' recorded misses lie inside the one-cycle accumulate loop,
+       about 7.9 ns against 7.4 ns allowed at 8 ns
+     - serious
+     - the low sum's carry is registered with the product's sign and stepped
+       into the high part in the next cycle, and the accumulator takes its own
+       copy of the product register
+     - ``trial_125``: the loop class +0.780 ns at the global route's
+       estimate without the change; open: setup on the loop's ends on the
+       grade's layout, the full-scale and solver runs and the final
+       netlist's equivalence
+   * - the testbench holds the APB clock at a ratio of two; at 8 ns the
+       counters run fails with 32 errors, the first "CNT_TLAST[7:0] read with
+       1 events aimed 0 edges from its serve"
+     - serious
+     - every aim is computed from the run's clock periods and ``pclk``'s
+       phase; the counters, reset and register runs use ``pclk`` at 21 and
+       23 ns with phases of 3.3 and 7.9 ns
+     - ``bench_ratio``: sign-off's bench check passes at 10 ns and at 8 ns

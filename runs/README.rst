@@ -277,4 +277,7 @@ register bank and macro, and that of release 2.0 against it (runs
 2.0's clock insertion to release 1.0's, and ``release_2_0`` the first whole
 sign-off of release 2.0, the fixes that followed it, and the whole sign-off
 and release run that passed (``release_2_0_signoff``, with the extra-rules DRC
-and the idle power ``idle_2_0_signoff`` on its layout).
+and the idle power ``idle_2_0_signoff`` on its layout). ``bench_ratio``
+records the testbench's change to any ratio of the two clocks, its sign-off
+checks at 10 and 8 ns, its run time, and the whole sign-off that repeated
+release 2.0 with it (``bench_ratio_signoff``).

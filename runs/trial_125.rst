@@ -511,16 +511,16 @@ Not run and unchecked
   that agreement has not been shown for margins as small as the grade's.
 * Sign-off was not run on the trial, so its slack, clocks, electrical,
   power, drop, DRC, LVS, frozen, equivalence and antenna checks are not
-  known. At commit ``3d35f91`` the design configuration names a 10 ns
-  period.
+  known. The grade's sign-off configuration is ``signoff/pcc_125.toml``.
 * The clock report at the tree's stage read the ``clk`` mean 0.102, 0.083
   and 0.078 ns under release 1.0's at the slow, typical and fast corners on
   estimated wires, and its symmetric bound of 0.07 ns failed. The flow aims
   0.08 ns under on estimated wires, and the grade allows an earlier mean,
   but the routed mean against release 2.0's was not measured.
-* The testbench was not run at 8 ns. The counters run is known to fail at
-  8 ns with the present bench, whose APB aims assume a ratio of two between
-  the clocks.
+* The testbench was not run in this trial. At ``3d35f91`` its counters run
+  failed at 8 ns, since its APB aims assumed a ratio of two between the
+  clocks; from commit ``e74a9d8`` the testbench passes at 8 ns on the same
+  RTL (``runs/bench_ratio.rst``).
 * Hold was judged at the fast corner only. Every class but the SRAM read
   has a hold WNS between 0.100 and 0.307 ns, close to the repair's margin
   of 0.1 ns.
