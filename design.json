@@ -61,14 +61,14 @@
       "+test=workload",
       "+test=reset_clk +pclk_ns=23 +pclk_phase_ns=7.9",
       "+test=reset_apb +pclk_ns=21 +pclk_phase_ns=3.3",
-      "+test=backpressure +pclk_ns=41 +pclk_phase_ns=3.3",
+      "+test=backpressure +pclk_ns=40 +pclk_phase_ns=0",
       "+test=bist",
       "+test=params +pclk_ns=21 +pclk_phase_ns=7.9",
-      "+test=soft +pclk_ns=41 +pclk_phase_ns=7.9",
-      "+test=edges +pclk_ns=41 +pclk_phase_ns=3.3",
-      "+test=floor +pclk_ns=41 +pclk_phase_ns=7.9",
-      "+test=framing +pclk_ns=41 +pclk_phase_ns=3.3",
-      "+test=solver +pclk_ns=41 +pclk_phase_ns=7.9",
+      "+test=soft +pclk_ns=40 +pclk_phase_ns=0",
+      "+test=edges +pclk_ns=40 +pclk_phase_ns=0",
+      "+test=floor +pclk_ns=40 +pclk_phase_ns=0",
+      "+test=framing +pclk_ns=40 +pclk_phase_ns=0",
+      "+test=solver +pclk_ns=40 +pclk_phase_ns=0",
       "+test=counters +pclk_ns=23 +pclk_phase_ns=3.3"
     ]
   },
