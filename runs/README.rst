@@ -280,4 +280,7 @@ and release run that passed (``release_2_0_signoff``, with the extra-rules DRC
 and the idle power ``idle_2_0_signoff`` on its layout). ``bench_ratio``
 records the testbench's change to any ratio of the two clocks, its sign-off
 checks at 10 and 8 ns, its run time, and the whole sign-off that repeated
-release 2.0 with it (``bench_ratio_signoff``).
+release 2.0 with it (``bench_ratio_signoff``). ``bench_time_gated``
+records where the testbench's time goes on release 2.0's RTL, the change of
+the runs' ``pclk`` settings at ``94ce8fd`` and the whole sign-off with it
+(``bench_time_gated_signoff``).

@@ -98,6 +98,8 @@ workload and BIST runs keep ``pclk`` at 20 ns, so the power windows of
 sign-off's power check and of the BIST IR analysis are those of release 2.0.
 The runs that use the APB for their checks (counters, resets, parameters)
 stay near the interface's 50 MHz.
+Commit ``94ce8fd`` later put the ``pclk`` edges of the other runs on
+falling edges of ``clk`` to save time steps (``runs/bench_time_gated.rst``).
 
 Results
 -------

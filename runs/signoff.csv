@@ -1,8 +1,8 @@
 name,figure,value
 pcc,bench_b2b_end_ns,855605
 pcc,bench_b2b_start_ns,562755
-pcc,bench_bist_end_ns,103094
-pcc,bench_bist_start_ns,854
+pcc,bench_bist_end_ns,103091
+pcc,bench_bist_start_ns,851
 pcc,bench_pass0_cycles,20793
 pcc,bench_pass_cycles,29285
 pcc,bench_passes_per_frame,2
