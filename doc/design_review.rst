@@ -172,8 +172,8 @@ Review of the revised plan
    * - a third soft frame arriving while a pass reads buffer A and B waits
        overwrites A
      - serious
-     - a soft buffer stays busy until the last correlation sweep of its pass;
-       soft_tready is low with both busy
+     - a soft buffer stays busy until its frame is dropped or its pass has
+       ended; soft_tready is low with both busy and no frame under way
      - test=soft
    * - an APB access in the first pclk cycle after rst_n is released cannot
        be served as the interface said
@@ -419,7 +419,7 @@ that name the grade's layout stay open until that layout is built; run
    * - one stage added in the correlation path moves the counters run's aim
        at the edge event, 12,569 cycles after the swap; one in the solver's
        row loop adds 40 cycles to each pass and cuts the decoder's budget of
-       9,114 cycles by 30; a new ``ID`` fails its check
+       9,113 cycles by 30; a new ``ID`` fails its check
      - serious
      - the grade keeps every cycle figure, observed latency and ``ID``; a
        stage that would move one goes through the specification and a bench

@@ -216,12 +216,13 @@ Decoder timing
 --------------
 
 The block is built with four lanes. A frame at 2 Mbaud then gets two
-re-estimation passes if the decoder returns each soft frame within 9,114
-cycles of the last residual beat of the pass before it. A re-estimation pass
-takes 29,285 cycles and pass 0 20,791 cycles (specification, section
-*Throughput*). The decoder aligns its frame to the residual stream; with
-``res_tready`` high a residual beat leaves the block seven cycles after the
-composite read of its sample.
+re-estimation passes when the first beat of each soft frame follows the last
+residual beat by at most 9,113 cycles. A re-estimation pass takes 29,285 cycles
+and pass 0 20,791 cycles with ``res_tready`` high, ``SOLVE_ITER`` at 4 and both
+carriers active; a solve with a carrier inactive is shorter (specification,
+section *Throughput*). The decoder aligns its frame to the residual stream;
+with ``res_tready`` high a residual beat leaves the block seven cycles after
+the composite read of its sample.
 
 Power
 -----

@@ -180,10 +180,10 @@ Timing at the ports
   the workload run as ``FIGURE pass_cycles`` and is also readable in
   ``LAST_PASS_CYCLES``.
 * The block is built with four lanes, which give two re-estimation passes in a
-  2 Mbaud frame (102,400 cycles) when the decoder returns each soft frame
-  within 9,114 cycles of the last residual beat (specification, section
-  *Throughput*). A third soft frame of the same frame waits for the pass guard
-  and is dropped at the swap.
+  2 Mbaud frame (102,400 cycles) when the first beat of each soft frame
+  follows the last residual beat by at most 9,113 cycles (specification,
+  section *Throughput*). A third soft frame of the same frame waits for the
+  pass guard and is dropped at the swap.
 
 Input rules
 ~~~~~~~~~~~
@@ -203,17 +203,22 @@ Input rules
   input is held (``tready`` low) until the partner arrives. The older number
   is the one that the other exceeds by 1 to 7 modulo 16; a difference of 8
   drops the composite frame.
-* A complete fill buffer holds its input (``tready`` low) until the swap. When
-  both composite and local fill buffers are complete with equal frame numbers
-  while a pass is under way, ``CNT_STALL`` increments once for that pair; no
-  sample is dropped.
+* Each input holds one beat in a register ahead of its buffer, and ``tready``
+  follows the buffer one cycle late. After the beat that completes a fill
+  buffer, or fills the second soft buffer, the input therefore takes one more
+  beat and keeps it there, with ``tready`` low, until the buffer has room.
+* When both composite and local fill buffers are complete with equal frame
+  numbers while a pass is under way, ``CNT_STALL`` increments once for that
+  pair; no sample is dropped.
 * The soft input has two buffers. A buffer is busy from the first beat of a
-  soft frame until the frame is dropped or the last correlation sweep of its
-  pass has ended. A complete soft frame that cannot start a pass waits in its
-  buffer. With both buffers busy, ``soft_tready`` is low.
-* A waiting soft frame is dropped, and ``CNT_SOFT_DROP`` increments, when its
-  tag differs from the work frame's tag at the moment it could start, when
-  three re-estimation passes have already run for the frame, or when the
+  soft frame until the frame is dropped or its pass has ended. A complete soft
+  frame that cannot start a pass waits in its buffer. With both buffers busy
+  and no frame under way, ``soft_tready`` is low.
+* Waiting soft frames start in the order in which they completed. A waiting
+  frame is checked only while no pass is under way, no memory test is pending
+  and a work frame is present: it is then dropped, and ``CNT_SOFT_DROP``
+  increments, if its tag differs from the work frame's tag or three
+  re-estimation passes have run for the frame. It is also dropped when the
   buffers swap.
 
 Residual output
@@ -243,14 +248,15 @@ While the ``clk`` domain is in reset:
 * All registers of the ``clk`` domain return to their reset values. The frame
   buffers become empty and the frame tag restarts.
 
-After ``rst_n`` is released, the inputs accept beats in the first cycle and
-discard them up to their next tlast. The ``pclk`` side learns of the release
-after at most four ``pclk`` edges. An APB access that starts before then is
-answered with ``apb_pslverr`` and has no effect; one that starts later is
-served normally. An access that was under way when ``rst_n`` fell may be
-answered either way. Whatever its answer, the reset leaves every register at
-its reset value, so no write made before or during the reset is visible after
-it. No access is applied twice.
+After ``rst_n`` rises, the inputs accept beats from the third ``clk`` edge (the
+fourth where the synchronizer resolves late) and discard them up to their next
+tlast. The ``pclk`` side learns of the release after at most four ``pclk``
+edges. An APB access that starts before then is answered with
+``apb_pslverr`` and has no effect; one that starts later is served normally.
+An access that was under way when ``rst_n`` fell may be answered either way.
+Whatever its answer, the reset leaves every register at its reset value, so no
+write made before or during the reset is visible after it. No access is
+applied twice.
 
 While the ``pclk`` domain is in reset, ``apb_pready`` and ``apb_pslverr`` are
 low and the stream ports run on. An access that the ``clk`` side has already
@@ -328,7 +334,8 @@ ignore writes.
      - ``DIAG_FLOOR``
      - RW, frame
      - 0x00000400
-     - [31:0] smallest diagonal entry that a carrier's solve accepts
+     - [31:0] smallest diagonal entry, unsigned, that a carrier's solve
+       accepts
    * - 0x01C
      - ``PASS_GUARD``
      - RW, frame
@@ -389,7 +396,9 @@ ignore writes.
      - 0
      - far-carrier taps h_s[-2] to h_s[2] of the last solve
 
-RC registers are the event counters of the next section.
+RC registers are the event counters of the next section. ``TAP_X0`` to
+``TAP_S4`` hold the last solve's taps while ``STATUS[0]`` is 0; during a pass
+they can show its solve's working values.
 
 Event counters
 ~~~~~~~~~~~~~~
@@ -426,7 +435,11 @@ synchronizer. When both flops resolve at once, as they do in simulation, the
 serving cycle ends at the third rising edge of ``clk`` after the rising edge of
 ``pclk`` that ends the access's setup phase (the first ``pclk`` edge at which
 ``apb_psel`` is high). In silicon it can end one edge later. These figures hold
-at any ratio and phase of the two clocks.
+at any ratio and phase of the two clocks. They hold for an access whose setup
+phase ends at least four ``pclk`` edges after the edge at which the previous
+access completed, and at least five after ``presetn`` rises. An access that
+starts sooner is served up to two ``pclk`` cycles later, or four after
+``presetn``.
 
 Each event belongs to the ``clk`` cycle that ends a fixed number of rising
 edges after its cause. A read served in that cycle leaves the event in the
@@ -464,14 +477,19 @@ active copies hold the reset values.
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
 
+In the table, edges are rising edges of ``clk``. Ec is the edge that transfers
+the beat completing a pair of fill buffers for a swap, and an access is served
+at the edge that ends its serving cycle (section *Counter timing*).
+
 .. list-table::
    :header-rows: 1
 
    * - requests
      - outcome
-   * - a write to a frame parameter in the cycle of a swap
-     - the swap copies the value before the write; the new value waits for the
-       next swap
+   * - a write to a frame parameter near a swap
+     - served at Ec + 1 or earlier, the swap copies the new value; served at
+       Ec + 2 or later, the swap copies the value before the write and the new
+       value waits for the next swap
    * - a read of a counter in a cycle where it counts
      - the read returns the count before that cycle; the counter then holds
        that cycle's events
@@ -489,13 +507,20 @@ Where requests meet
    * - a BIST start while a pass is under way or a residual frame is being sent
      - BIST waits until the pass has ended; meanwhile no pass starts and no
        swap happens
-   * - a BIST start in the cycle of a swap or of a pass start
-     - the swap or the pass goes first; BIST waits for that pass to end
+   * - a ``BIST_CTRL`` start near a swap
+     - served at Ec + 1 or later, the swap goes first and BIST waits for
+       pass 0 to end; served at Ec or earlier, BIST goes first
+   * - a ``BIST_CTRL`` start near the last beat of a soft frame whose pass
+       can start
+     - served at the edge after that beat or later, the frame's pass goes
+       first and BIST waits for it to end; served at the edge of that beat or
+       earlier, BIST goes first
    * - BIST starting with complete fill buffers or waiting soft frames
      - they are cleared with the rest of the frame state; waiting soft frames
        are counted in ``CNT_SOFT_DROP``
-   * - a soft frame completing in the cycle of a swap
-     - it belongs to the old frame and is dropped
+   * - a soft frame whose last beat transfers at Ec + 1 or earlier
+     - it belongs to the old frame, and is dropped at the swap if it is still
+       waiting
    * - a soft frame whose pass would start while the fill buffer needs no more
        than ``PASS_GUARD`` samples
      - it waits; if the swap comes first it is dropped
@@ -515,9 +540,11 @@ macros in parallel, after any pass under way has ended. While it runs,
 low and ``res_tvalid`` is low. The test is March C- with solid backgrounds,
 10 operations per word and one access a cycle, so 10,240 cycles at 100 MHz.
 At the end ``BIST_STATUS[17]`` (done) is 1 and bits [13:0] show a failing
-macro each. The start write clears done and the fail flags and sets busy. Afterwards the frame
-buffers are empty, the frame tag restarts and every input discards beats up to
-its next tlast.
+macro each. The start write clears done and the fail flags and sets busy.
+Afterwards the frame buffers are empty, the frame tag restarts and every input
+discards beats up to its next tlast, starting with a beat that waited in its
+register. The test leaves ``TAP_*``, ``LAST_PASS_CYCLES`` and ``STATUS[2:1]``
+as they were; ``STATUS[28:16]`` holds during the test and is 0 after it.
 
 The block takes the start at the second ``clk`` edge after the write is
 applied or, when a pass is under way, at the second edge after the transfer of
@@ -530,10 +557,12 @@ count of ``clk`` edges that depends neither on the data nor on the inputs:
    * - edge
      - event
    * - 0
-     - the start is taken; ``tready`` is low on every input after this edge
+     - the start is taken; ``tready`` is low on every input after this edge; a
+       beat taken at this edge, or one held in an input register, waits there
+       until the end of the test
    * - 1
-     - a beat taken from an input at edge 0 reaches its macro; no functional
-       access follows
+     - a beat taken from an input at the edge before edge 0 reaches its macro;
+       no functional access follows
    * - 10
      - first access of the test, after ten cycles of set-up that include a
        drain of four cycles, which waits on no condition
@@ -545,8 +574,8 @@ count of ``clk`` edges that depends neither on the data nor on the inputs:
 An input that was ready before the start therefore holds ``tready`` low for
 exactly 10,253 cycles.
 
-With ``BIST_CTRL[8]`` set at the start, bit 0 of every word written into the
-macro numbered in ``BIST_CTRL[15:12]`` is inverted, so that exactly that
-macro's fail flag is set. Macros 0 to 3 are composite bank 0, 4 to 7 composite
-bank 1, 8 and 9 local bank 0, 10 and 11 local bank 1, 12 soft bank 0 and 13
-soft bank 1.
+The test uses the inject fields that ``BIST_CTRL`` holds after edge 4: with
+[8] set, bit 0 of every word written into the macro numbered in [15:12] is
+inverted, so that exactly that macro's fail flag is set. Macros 0 to 3 are
+composite bank 0, 4 to 7 composite bank 1, 8 and 9 local bank 0, 10 and 11
+local bank 1, 12 soft bank 0 and 13 soft bank 1.

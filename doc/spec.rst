@@ -335,8 +335,8 @@ where D is the decoder's turnaround, from the last residual beat of a pass to
 the first soft beat of the next soft frame. Even with D = 0 this needs
 P0 + 3P of at most 96,256 cycles, so three passes are reachable only with five
 or more lanes. A pass must also start while the composite fill buffer still
-needs more than ``PASS_GUARD`` samples, that is within
-``25 * (4096 - PASS_GUARD)`` cycles of the swap at the 2 Mbaud rate.
+needs more than ``PASS_GUARD`` samples, so its soft frame's last beat must
+transfer before the next frame's (4096 - ``PASS_GUARD``)th composite sample.
 
 .. list-table::
    :header-rows: 1
@@ -350,17 +350,19 @@ needs more than ``PASS_GUARD`` samples, that is within
      - 20,791
      - 29,285
      - 2
-     - 9,114 (second pass before the guard closes)
+     - 9,113 (second pass before the guard closes, with the swap at the
+       frame's last composite sample)
    * - 5
      - 12,590
      - 21,084
      - 3
      - 3,832 (third pass before the guard closes)
 
-The figures are cycle counts of the RTL with ``res_tready`` high and
-``SOLVE_ITER`` at 4. The block is built with LANES = 4 (section *Size*), so a
-frame gets two re-estimation passes and the pass bound of 30,000 cycles holds
-with 715 cycles to spare. A frame gets at most three re-estimation passes.
+The figures are cycle counts of the RTL with ``res_tready`` high,
+``SOLVE_ITER`` at 4 and both carriers active; a solve with a carrier inactive
+is shorter. The block is built with LANES = 4 (section *Size*), so a frame gets
+two re-estimation passes and the pass bound of 30,000 cycles holds with 715
+cycles to spare. A frame gets at most three re-estimation passes.
 
 ``PASS_GUARD`` resets to 1,200 samples, which at the 2 Mbaud rate (one sample
 every 25 cycles) is 30,000 cycles, the longest pass. A pass that starts with
@@ -790,20 +792,21 @@ The controller broadcasts the address, operation and background along the
 channel, and each macro's collar drives its BIST port and compares the read
 data.
 
-The hand-over from the frame control to the memory test takes a fixed number
-of cycles, counted from the edge that takes the start (edge 0 in *Seixal-PCC
+The hand-over from the frame control to the memory test takes a fixed number of
+cycles, counted from the edge that takes the start (edge 0 in *Seixal-PCC
 interface*, section *Memory test*). At edge 0 the frame control holds every
-input, and a beat that it took at that edge is written into its macro at edge
-1. No read is outstanding, because the start waits for the end of any pass, so
-the functional ports are idle from edge 2. The drain that follows is four
-cycles long and waits on no condition. At edge 4 it starts ``pcc_bist_ctrl``,
-which takes the start at edge 5 and spends one cycle each on clearing the fail
-flags and entering the test. The broadcast register and each collar's command
-register delay every command by two cycles, so ``A_BIST_EN`` rises after edge
-8 and the first access, a write of 0 at address 0, is sampled at edge 10.
-After the last access at edge 10,249 the controller waits for the check of the
-last read and sets done at edge 10,252. The frame control leaves its pending
-state and releases the inputs at the next edge.
+input. A beat that transferred at a port at the edge before is written into its
+macro at edge 1, and one that transferred at edge 0 stays in its input
+register. No read is outstanding, because the start waits for the end of any
+pass, so the functional ports are idle from edge 2. The drain that follows is
+four cycles long and waits on no condition. At edge 4 it starts
+``pcc_bist_ctrl``, which takes the start at edge 5 and spends one cycle each on
+clearing the fail flags and entering the test. The broadcast register and each
+collar's command register delay every command by two cycles, so ``A_BIST_EN``
+rises after edge 8 and the first access, a write of 0 at address 0, is sampled
+at edge 10. After the last access at edge 10,249 the controller waits for the
+check of the last read and sets done at edge 10,252. The frame control leaves
+its pending state and releases the inputs at the next edge.
 
 Power
 -----
